@@ -216,7 +216,7 @@ Modes
      - Held by case analysis
      - Clocks
    * - ``func``
-     - ``scan_en`` = 0, ``test_mode`` = 0, memory BIST select = 0
+     - ``scan_en`` = 0, ``test_mode`` = 0
      - ``clk`` 909 ps, ``tck`` 20 ns
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1
@@ -225,7 +225,7 @@ Modes
      - ``scan_en`` = 0, ``test_mode`` = 0, memory BIST select = 1
      - ``clk`` 909 ps, ``tck`` 20 ns
 
-The memory BIST select leaves the engine through the buffer ``u_mbist.u_sel_buf``, whose output is the pin held by case analysis.
+The memory BIST select leaves the engine through the buffer ``u_mbist.u_sel_buf``, whose output is the pin held at 1 in ``mbist``. The select is left free in ``func``, because it also switches there: it rises for the sweep after every core reset and for a BIST run, and falls when either ends. It switches at the same edge as the engine's SRAM enables, so the SRAMs sample the new select at the next edge, together with the first access on the new side of the multiplexers. Both directions, and every path through the multiplexers, are therefore timed at 909 ps in ``func``. Holding it at 1 in ``mbist`` keeps that mode to the engine's own accesses.
 
 Design for test
 ---------------
