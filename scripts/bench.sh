@@ -21,6 +21,7 @@ runs=(
   "+test=mbist_fault +seed=9 +sram_fault=u_cand_w2"
   "+test=random +seed=10"
   "+test=random +seed=11"
+  "+test=config +seed=105"
 )
 
 # Collect sources

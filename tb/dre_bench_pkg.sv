@@ -3,6 +3,9 @@
 package dre_bench_pkg;
   import dre_model_pkg::*;
 
+  // Edge after a lone hit's transfer at which its first event word is presented
+  localparam int FIRST_WORD_EDGE = 7;
+
   // Progress and errors
   class dre_report;
     static string test_name = "";
@@ -566,7 +569,7 @@ package dre_bench_pkg;
     endfunction
 
     // Rules-fired words of a hit sent alone: the first at first_latency, the rest right behind it
-    function void check_lone_hit(int source, string label, int first_latency = 7);
+    function void check_lone_hit(int source, string label, int first_latency = FIRST_WORD_EDGE);
       int total;
       longint latency;
       total = 0;

@@ -922,7 +922,7 @@ module dre_tb;
       stim.send(stim.tag_hit(chain_only, stim.draw(0, SLOTS - 1), i == 2));
       wait_quiet();
       if (sb.expected_words[source] != 2) fail($sformatf("chained bucket gave %0d words, not 2", sb.expected_words[source]));
-      sb.check_lone_hit(source, "hit firing in its chained bucket only", 8);
+      sb.check_lone_hit(source, "hit firing in its chained bucket only", FIRST_WORD_EDGE + 1);
     end
 
     note("bursts: each chained bucket costs exactly one cycle");
@@ -938,7 +938,7 @@ module dre_tb;
       base = sb.accept_edge[ids[0]];
       chains_before = 0;
       foreach (ids[i]) begin
-        expected_edge = base + 7 + i + chains_before;
+        expected_edge = base + FIRST_WORD_EDGE + i + chains_before;
         if (!own_first.exists(ids[i])) begin
           fail($sformatf("burst hit %0d gave no word", i));
         end else if (own_first[ids[i]] != expected_edge) begin
@@ -978,6 +978,8 @@ module dre_tb;
     bit [7:0] new_bucket;
     bit [127:0] record;
     dre_model trial;
+    int behind_first;
+    longint queued_first;
 
     sb.log_presents = 1'b1;
     setup_probe(12);
@@ -1067,8 +1069,16 @@ module dre_tb;
       stim.send(stim.tag_hit(tag, 140 + length));
       stim.send(stim.tag_hit(stim.any_tag(), 144 + length));
       wait_quiet();
-      sb.check_lone_hit(source, $sformatf("hit cutting a packet after %0d words", length), 8);
-      sb.check_lone_hit(source + 1, $sformatf("hit behind one cutting a packet after %0d words", length), 8);
+      sb.check_lone_hit(source, $sformatf("hit cutting a packet after %0d words", length), FIRST_WORD_EDGE + 1);
+
+      // Queue the second hit's words behind the last word of the cutting hit
+      behind_first = FIRST_WORD_EDGE + 1;
+      if (sb.last_present.exists(source)) begin
+        queued_first = sb.last_present[source] + 1 - sb.accept_edge[source + 1];
+        if (queued_first > behind_first) behind_first = int'(queued_first);
+      end
+      sb.check_lone_hit(source + 1, $sformatf("hit behind one cutting a packet after %0d words (%0d from the cutting hit)",
+                                              length, sb.expected_words[source]), behind_first);
     end
     source = stim.next_id();
     stim.send(stim.probe_hit(143));
