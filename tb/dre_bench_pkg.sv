@@ -49,6 +49,7 @@ package dre_bench_pkg;
   typedef struct {
     int source;
     longint edge_number;
+    longint transfer_edge;
     bit [63:0] word;
   } present_t;
 
@@ -496,7 +497,7 @@ package dre_bench_pkg;
       if (debug) dre_report::note($sformatf("word %0d accepted: %h", source, word));
     endfunction
 
-    function void check(bit [63:0] word, longint present_edge);
+    function void check(bit [63:0] word, longint present_edge, longint transfer_edge);
       expect_t head;
       if (expected.size() == 0) begin
         dre_report::fail($sformatf("extra event word %h (%s)", word, event_text(word)));
@@ -517,6 +518,7 @@ package dre_bench_pkg;
         present_t entry;
         entry.source = head.source;
         entry.edge_number = present_edge;
+        entry.transfer_edge = transfer_edge;
         entry.word = word;
         present_log.push_back(entry);
       end

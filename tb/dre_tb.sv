@@ -13,6 +13,13 @@ module dre_tb;
   localparam bit [15:0] STATUS_PASS = 16'h0001;
   localparam bit [15:0] STATUS_FAULT_W2 = 16'h1003;
 
+  // Core reset timing from the interface. A transfer is still taken at the first
+  // RESET_GATE_EDGES edges after the fall of rst_n, and at none from then until
+  // RESET_RELEASE_EDGES edges after its rise.
+  localparam int RESET_MIN_CYCLES = 4;
+  localparam int RESET_GATE_EDGES = 1;
+  localparam int RESET_RELEASE_EDGES = 2;
+
   // Ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -117,8 +124,19 @@ module dre_tb;
   bit bist_expected = 1'b0;
   longint last_ready_rise = 0;
   int reset_count = 0;
-  realtime reset_fall_time = 0.0;
   bit reset_flush_pending = 1'b0;
+  int reset_edges = 0;
+  int release_edges = 1000;
+  bit strict_hold = 1'b0;
+
+  // Port outputs between clk edges
+  bit watch_ports = 1'b0;
+  realtime last_edge_time = 0.0;
+  bit ready_after_edge = 1'b0;
+  bit valid_after_edge = 1'b0;
+  bit port_moved = 1'b0;
+  realtime port_move_time = 0.0;
+  string port_move_name = "";
 
   function automatic void note(string text);
     dre_report::note(text);
@@ -145,12 +163,29 @@ module dre_tb;
   always @(posedge clk) begin
     cycle = cycle + 1;
     dre_report::cycle = cycle;
+    last_edge_time = $realtime;
+    if (!rst_n) reset_edges++;
+    else if (release_edges < 1000) release_edges++;
     if (monitor_on && !dre_report::finished) begin
-      // no transfer from one cycle after the fall of rst_n
-      if (!rst_n && $realtime - reset_fall_time > period_ns - 0.002) begin
-        if (hit_ready) fail("hit_ready high during core reset");
-        if (evt_valid) fail("evt_valid high during core reset");
+      // no transfer once the reset has reached the logic behind the ports
+      if (!rst_n && reset_edges > RESET_GATE_EDGES) begin
+        if (hit_ready) fail($sformatf("hit_ready high at edge %0d of a core reset", reset_edges));
+        if (evt_valid) fail($sformatf("evt_valid high at edge %0d of a core reset", reset_edges));
       end
+      if (rst_n && release_edges <= RESET_RELEASE_EDGES) begin
+        if (hit_ready) fail($sformatf("hit_ready high at edge %0d after rst_n rose", release_edges));
+        if (evt_valid) fail($sformatf("evt_valid high at edge %0d after rst_n rose", release_edges));
+      end
+
+      // outputs held from just after the last edge until this one
+      if (watch_ports) begin
+        if (port_moved) begin
+          fail($sformatf("%s changed %0.3f ns after a clk edge, before the next edge", port_move_name, port_move_time));
+        end else if (hit_ready !== ready_after_edge || evt_valid !== valid_after_edge) begin
+          fail("hit_ready or evt_valid differs from its value just after the last edge");
+        end
+      end
+      port_moved = 1'b0;
 
       // ready after the reset sweep
       if (awaiting_ready && rst_n) begin
@@ -177,7 +212,7 @@ module dre_tb;
         end
         last_activity = cycle;
         if (evt_ready) begin
-          sb.check(evt_data, event_present_edge);
+          sb.check(evt_data, event_present_edge, cycle);
           event_holding = 1'b0;
         end
       end else begin
@@ -205,8 +240,8 @@ module dre_tb;
         low_streak = 0;
       end
 
-      // A word taken at the first edge after the fall is lost with the rest in flight
-      if (reset_flush_pending) begin
+      // Words taken at the edges before the gating are lost with the rest in flight
+      if (reset_flush_pending && (reset_edges >= RESET_GATE_EDGES || rst_n)) begin
         reset_flush_pending = 1'b0;
         sb.core_reset();
         event_holding = 1'b0;
@@ -243,20 +278,43 @@ module dre_tb;
 
   // Core reset falls: the block forgets everything in flight after the next edge
   always @(negedge rst_n) begin
+    reset_edges = 0;
     if (monitor_on) begin
       reset_count++;
-      reset_fall_time = $realtime;
       reset_flush_pending = 1'b1;
       awaiting_ready = 1'b0;
     end
   end
 
   always @(posedge rst_n) begin
+    release_edges = 0;
     if (monitor_on) begin
       release_edge = cycle;
       awaiting_ready = 1'b1;
     end
   end
+
+  // Sample the outputs just after each edge, and catch any change between edges
+  always @(posedge clk) begin
+    #0.002;
+    ready_after_edge = hit_ready;
+    valid_after_edge = evt_valid;
+  end
+
+  function automatic void port_change(string name);
+    if (watch_ports && $realtime != last_edge_time) begin
+      if (!port_moved) begin
+        port_move_time = $realtime - last_edge_time;
+        port_move_name = name;
+      end else if (port_move_name != name) begin
+        port_move_name = {port_move_name, " and ", name};
+      end
+      port_moved = 1'b1;
+    end
+  endfunction
+
+  always @(hit_ready) port_change("hit_ready");
+  always @(evt_valid) port_change("evt_valid");
 
   // Flip the other side's signal in mid-cycle: ready and valid must not follow it
   always @(negedge clk) begin
@@ -397,7 +455,7 @@ module dre_tb;
   endtask
 
   // Reset pulse at the first clk edge after the delay, 0.3 of a period past it
-  task automatic pulse_reset(int kind, real delay_ns, int core_cycles = 4);
+  task automatic pulse_reset(int kind, real delay_ns, int core_cycles = RESET_MIN_CYCLES);
     #(delay_ns);
     @(posedge clk);
     #(0.3 * period_ns);
@@ -1214,7 +1272,7 @@ module dre_tb;
       step();
       while (!(hit_case ? (hit_valid && hit_ready) : (evt_valid && evt_ready)) && cycle - start < 2000) step();
       if (cycle - start >= 2000) fail("no transfer to place the reset in");
-      reset_at(phases[round / 2], 4);
+      reset_at(phases[round / 2], RESET_MIN_CYCLES);
       wait_ready();
       ready_mode = 0;
       check_fresh("after reset");
@@ -1231,7 +1289,7 @@ module dre_tb;
       ready_percent = 60;
       for (int i = 0; i < 1500; i++) stim.send_random_item();
       step(stim.draw(300, 900));
-      reset_at(real'(stim.draw(5, 95)) / 100.0, 4 + round * 40);
+      reset_at(real'(stim.draw(5, 95)) / 100.0, RESET_MIN_CYCLES + round * 40);
       wait_ready();
       ready_mode = 0;
       check_fresh("after reset from a random state");
@@ -1330,7 +1388,7 @@ module dre_tb;
       for (int i = 0; i < 400; i++) stim.send_random_item();
       step(stim.draw(100, 300));
       flush_offers();
-      pulse_reset(RESET_BOTH, 0.0, round == 0 ? 4 : 22);
+      pulse_reset(RESET_BOTH, 0.0, round == 0 ? RESET_MIN_CYCLES : RESET_MIN_CYCLES + 18);
       wait_ready();
       check_fresh("after both resets");
       check_idcode("after both resets");
