@@ -64,7 +64,8 @@
       "+test=mbist +seed=8",
       "+test=mbist_fault +seed=9 +sram_fault=u_cand_w2",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=queue_cut +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,7 +22,20 @@ runs=(
   "+test=random +seed=10"
   "+test=random +seed=11"
   "+test=config +seed=105"
+  "+test=queue_cut +seed=12"
 )
+
+# Runs that show an open case of the design, each under its row in signoff/pending
+open_runs=(
+  "chain_transfer_bound +test=chain_transfer +seed=13"
+  "reset_output_phase +test=reset_phase +seed=14"
+  "mbist_restart_hit_ready +test=mbist_strict +seed=8"
+)
+declare -A open_key=()
+for entry in "${open_runs[@]}"; do
+  runs+=("${entry#* }")
+  open_key["${entry#* }"]=${entry%% *}
+done
 
 # Collect sources
 rtl=(rtl/dre_pkg.sv)
@@ -50,6 +63,7 @@ if [ ${#selected[@]} -eq 0 ]; then
 fi
 
 failed=0
+open=0
 start_all=$(date +%s.%N)
 for number in "${selected[@]}"; do
   plusargs=${runs[$((number - 1))]}
@@ -62,8 +76,20 @@ for number in "${selected[@]}"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v -E '^- (Verilator|S i m|.*: Verilog )' "$log" | grep -v '^FIGURE ' | sed '/^\s*$/d' | tail -n 1)
   grep '^FIGURE ' "$log"
+  key=${open_key[$plusargs]:-}
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
-    printf 'bench: %-40s PASS  %6.2f s\n' "$name" "$seconds"
+    if [ -n "$key" ]; then
+      # A passing run must leave the open list, so that its row cannot go stale
+      printf 'bench: %-40s PASS  %6.2f s  but listed open as %s: remove the row and move the run up\n' \
+        "$name" "$seconds" "$key"
+      failed=$((failed + 1))
+    else
+      printf 'bench: %-40s PASS  %6.2f s\n' "$name" "$seconds"
+    fi
+  elif [ -n "$key" ] && grep -q "^$key " signoff/pending; then
+    printf 'bench: %-40s OPEN  %6.2f s  (%s, %s)\n' "$name" "$seconds" "$key" "$log"
+    grep -m 3 'ERROR' "$log"
+    open=$((open + 1))
   else
     printf 'bench: %-40s FAIL  %6.2f s  (%s)\n' "$name" "$seconds" "$log"
     grep -m 5 'ERROR' "$log"
@@ -71,5 +97,5 @@ for number in "${selected[@]}"; do
   fi
 done
 total=$(echo "$(date +%s.%N) - $start_all" | bc)
-printf 'bench: %d of %d runs failed, %.1f s in all\n' "$failed" "${#selected[@]}" "$total"
+printf 'bench: %d of %d runs failed, %d open, %.1f s in all\n' "$failed" "${#selected[@]}" "$open" "$total"
 [ $failed -eq 0 ]

@@ -577,6 +577,10 @@ module dre_tb;
         if (sb.accept_edge[s] < streak_start) early++;
       end
       if (early > 2) fail($sformatf("%s: %0d words accepted after the run started", label, early));
+      // hit_ready stays low from the reset to the end of a restarted run
+      if (restarted && strict_hold && early > 0) begin
+        fail($sformatf("%s: %0d words accepted between the reset sweep and the restarted run", label, early));
+      end
       // hit_ready stays high through the drain and the run until the input buffer is full
       if (!restarted && early < 2) fail($sformatf("%s: hit_ready fell with %0d words in the input buffer", label, early));
       if (longest_low_end - run_start > run_limit) begin
@@ -1695,6 +1699,245 @@ module dre_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Transfer edges of a lone hit's words
+  // Every count of firing records in a hit's own bucket and in its chained bucket is
+  // tried, and every word must transfer within 10 cycles of the hit's own transfer.
+  // Records that match the tag but need a hit of another field stay candidates that
+  // cannot fire, because every probe hit starts its flow.
+  function automatic bit [127:0] idle_record(int tag);
+    bit [127:0] record;
+    stim.need_clear();
+    stim.need_tag(0, tag);
+    stim.need_field[0] = 3'((int'(stim.tag_field[tag]) + 1) % FIELDS);
+    record = stim.record_of(tag, stim.new_rule(), 1);
+    if (stim.chance(50)) record[16:1] = ~record[16:1];
+    return record;
+  endfunction
+
+  function automatic void fill_bucket(int tag, bit [7:0] index, int firing, int pointer_way, bit [7:0] target);
+    int ways [$];
+    int pick;
+    int swap;
+    bit [127:0] record;
+    for (int w = 0; w < WAYS; w++) ways.push_back(w);
+    for (int i = WAYS - 1; i > 0; i--) begin
+      pick = stim.draw(0, i);
+      swap = ways[i];
+      ways[i] = ways[pick];
+      ways[pick] = swap;
+    end
+    for (int i = 0; i < WAYS; i++) begin
+      record = (i < firing) ? stim.always_record(tag, stim.new_rule()) : idle_record(tag);
+      if (ways[i] == pointer_way) record = set_chain(record, 1'b1, target);
+      stim.write_record(ways[i], index, record);
+    end
+  endfunction
+
+  task automatic test_chain_transfer();
+    int tags [WAYS + 1][WAYS + 2];
+    int source;
+    int words;
+    int want;
+    int late;
+    longint latency;
+    longint worst;
+    string edges;
+    bit [7:0] target;
+
+    sb.log_presents = 1'b1;
+    stim.write_seeds_random();
+    stim.clear_tags();
+    note("write a bucket for every count of firing records, with and without a chained bucket");
+
+    // A chained count of WAYS + 1 stands for a bucket that does not chain
+    for (int own = 0; own <= WAYS; own++) begin
+      for (int chained = 0; chained <= WAYS + 1; chained++) begin
+        tags[own][chained] = stim.add_tag(3'(stim.draw(0, 5)));
+        if (chained <= WAYS) begin
+          target = stim.take_bucket();
+          fill_bucket(tags[own][chained], stim.tag_bucket[tags[own][chained]], own, stim.draw(0, WAYS - 1), target);
+          fill_bucket(tags[own][chained], target, chained, -1, 8'd0);
+        end else begin
+          fill_bucket(tags[own][chained], stim.tag_bucket[tags[own][chained]], own, -1, 8'd0);
+        end
+      end
+    end
+    wait_quiet();
+
+    worst = 0;
+    late = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int own = 0; own <= WAYS; own++) begin
+        for (int chained = 0; chained <= WAYS + 1; chained++) begin
+          want = (own + 2) / 3 + ((chained <= WAYS) ? (chained + 2) / 3 : 0);
+          if (want == 0) continue;
+          source = stim.next_id();
+          stim.send(stim.tag_hit(tags[own][chained], stim.draw(0, SLOTS - 1), 1'b1));
+          wait_quiet();
+          if (sb.expected_words[source] != want) begin
+            fail($sformatf("own bucket firing %0d, chained %0d: model gave %0d words, the setup meant %0d", own,
+                           chained, sb.expected_words[source], want));
+          end
+          words = 0;
+          edges = "";
+          foreach (sb.present_log[i]) begin
+            if (sb.present_log[i].source != source) continue;
+            latency = sb.present_log[i].transfer_edge - sb.accept_edge[source];
+            edges = {edges, $sformatf(" %0d", latency)};
+            if (latency > worst) worst = latency;
+            if (latency > 10) begin
+              late++;
+              fail($sformatf("own bucket firing %0d, %s: word %0d of %0d transferred %0d cycles after its hit",
+                             own, (chained <= WAYS) ? $sformatf("chained bucket firing %0d", chained) : "no chain",
+                             words, want, latency));
+            end
+            words++;
+          end
+          if (words != want) fail($sformatf("own bucket firing %0d, chained %0d: %0d words transferred, not %0d",
+                                            own, chained, words, want));
+          if (round == 0) begin
+            note($sformatf("own bucket firing %0d, %s: transfers at edges%s", own,
+                           (chained <= WAYS) ? $sformatf("chained bucket firing %0d", chained) : "no chain", edges));
+          end
+          sb.present_log.delete();
+        end
+      end
+    end
+    note($sformatf("latest word transfer %0d cycles after its hit, %0d words beyond 10", worst, late));
+    sb.log_presents = 1'b0;
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Core reset at many phases of the clock, in mid-traffic
+  // hit_ready and evt_valid must change only at clk edges, so the neighbours never
+  // sample them in the middle of a change. The reset is held for the minimum length,
+  // and the first word behind it waits so that it transfers in the first cycle that
+  // hit_ready is high.
+  task automatic test_reset_phase();
+    real offsets [$];
+    real offset;
+    string state;
+    int slots [$];
+    bit both_high;
+    longint start;
+
+    for (int i = 0; i < 10; i++) offsets.push_back((0.05 + 0.1 * i) * period_ns);
+    offsets.push_back(period_ns - 0.5);
+
+    setup_probe();
+    for (int i = 0; i < 16; i++) slots.push_back(64 * i + stim.draw(0, 63));
+    watch_ports = 1'b1;
+    for (int round = 0; round < 2 * offsets.size(); round++) begin
+      offset = offsets[round / 2];
+      state = "hit_ready and evt_valid high";
+      if (round % 2 == 1) state = "evt_valid high and evt_ready low";
+      note($sformatf("rst_n falls %0.3f ns after a clk edge (%0.3f ns before the next), %s", offset, period_ns - offset,
+                     state));
+      ready_mode = 2;
+      ready_percent = (round % 2 == 0) ? 70 : 0;
+      stim.slot_pool = slots;
+      for (int i = 0; i < 200; i++) stim.send(stim.probe_hit(stim.pool_slot(), 10), stim.draw(0, 1));
+
+      // Wait for an edge behind which the outputs to be watched are high
+      start = cycle;
+      both_high = 1'b0;
+      while (!both_high && cycle - start < 2000) begin
+        step();
+        both_high = evt_valid && (round % 2 == 1 || (hit_ready && hit_valid));
+      end
+      if (!both_high) fail("no cycle with the outputs high to place the reset in");
+
+      #(offset - 0.001);
+      rst_n = 1'b0;
+      flush_offers();
+      stim.send(stim.reserved_word());
+      stim.send(stim.probe_hit(slots[0], 100));
+      #(RESET_MIN_CYCLES * period_ns);
+      rst_n = 1'b1;
+      wait_ready();
+      ready_mode = 0;
+      check_fresh($sformatf("after a reset %0.3f ns after an edge", offset));
+      setup_probe();
+    end
+    watch_ports = 1'b0;
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Packets ended at a nearly full event queue
+  // With evt_ready low, one-word seed acknowledgements fill the output buffer and the
+  // queue to a swept level, and nothing is left in flight. A record write is then cut
+  // short by a word that gives more than it reserves: a reserved word (cause 4 and
+  // cause 1), a hit firing in both its buckets (cause 4 and four words), and the other
+  // kinds of word. Once evt_ready rises, every word must arrive in stream order: the
+  // acknowledgements, then the cause 4 event, then the cutting word's own events.
+  task automatic test_queue_cut();
+    int full;
+    int accepted_before;
+    int checked_before;
+    int owed;
+    int due;
+    int delivered;
+    longint start;
+    bit [7:0] target;
+    string kinds [6] = '{"reserved word", "hit firing four words", "unknown opcode", "hit of field 7",
+                         "seed write", "record write"};
+
+    stim.write_seeds_random();
+    stim.clear_tags();
+    full = stim.add_tag(3'(stim.draw(0, 5)));
+    target = stim.take_bucket();
+    for (int w = 0; w < WAYS; w++) begin
+      stim.write_record(w, stim.tag_bucket[full], set_chain(stim.always_record(full, stim.new_rule()), w == 0, target));
+      stim.write_record(w, target, stim.always_record(full, stim.new_rule()));
+    end
+    wait_quiet();
+
+    for (int kind = 0; kind < 6; kind++) begin
+      for (int length = 1; length <= 2; length++) begin
+        for (int fill = 26; fill <= 36; fill++) begin
+          ready_mode = 1;
+          step(2);
+          accepted_before = sb.accepted_count;
+          checked_before = int'(sb.words_checked);
+          for (int i = 0; i < fill; i++) stim.send(seed_word(2'd3, 5'd0, stim.seed_value(3, 0), 43'(stim.random.word64())));
+          start = cycle;
+          while ((stim.offers.size() > 0 || offer_busy) && cycle - start < 200) step();
+          step(20);
+
+          // cut a record write after its header or its first data word
+          stim.send(record_header(3'(stim.draw(0, WAYS - 1)), 8'(stim.random.next()), 47'(stim.random.word64())));
+          if (length == 2) stim.send(record_data0(stim.always_record(full, stim.new_rule())));
+          case (kind)
+            0: stim.send(stim.reserved_word());
+            1: stim.send(stim.tag_hit(full, stim.draw(0, SLOTS - 1)));
+            2: stim.send({WORD_HEADER, 4'd0, 58'(stim.random.word64())});
+            3: stim.send(hit_word(1'b0, 3'd7, 8'(stim.random.next()), 10'(stim.draw(0, SLOTS - 1)), 16'(stim.random.next())));
+            4: stim.send(seed_word(2'd3, 5'd0, stim.seed_value(3, 0)));
+            default: stim.write_record(stim.draw(0, WAYS - 1), 8'(stim.random.next()), stim.always_record(full, stim.new_rule()));
+          endcase
+          step(40);
+          owed = sb.expected.size();
+          ready_mode = 0;
+          wait_quiet(1000);
+
+          // count the words against the model's answer to every word taken
+          due = 0;
+          for (int s = accepted_before; s < sb.accepted_count; s++) due += sb.expected_words[s];
+          delivered = int'(sb.words_checked) - checked_before;
+          if (delivered != due) begin
+            fail($sformatf("%s after %0d packet words at fill %0d: %0d event words delivered, %0d due", kinds[kind],
+                           length, fill, delivered, due));
+          end
+          if (fill == 30 || fill == 33) begin
+            note($sformatf("%s after %0d packet words at fill %0d: %0d words owed before evt_ready rose, %0d delivered",
+                           kinds[kind], length, fill, owed, delivered));
+          end
+        end
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1735,6 +1978,13 @@ module dre_tb;
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
       "random": test_random();
+      "chain_transfer": test_chain_transfer();
+      "reset_phase": test_reset_phase();
+      "queue_cut": test_queue_cut();
+      "mbist_strict": begin
+        strict_hold = 1'b1;
+        test_mbist();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
