@@ -3,6 +3,9 @@
 package dre_bench_pkg;
   import dre_model_pkg::*;
 
+  // Edge after a lone hit's transfer at which its first event word is presented
+  localparam int FIRST_WORD_EDGE = 7;
+
   // Progress and errors
   class dre_report;
     static string test_name = "";
@@ -46,6 +49,7 @@ package dre_bench_pkg;
   typedef struct {
     int source;
     longint edge_number;
+    longint transfer_edge;
     bit [63:0] word;
   } present_t;
 
@@ -493,7 +497,7 @@ package dre_bench_pkg;
       if (debug) dre_report::note($sformatf("word %0d accepted: %h", source, word));
     endfunction
 
-    function void check(bit [63:0] word, longint present_edge);
+    function void check(bit [63:0] word, longint present_edge, longint transfer_edge);
       expect_t head;
       if (expected.size() == 0) begin
         dre_report::fail($sformatf("extra event word %h (%s)", word, event_text(word)));
@@ -514,6 +518,7 @@ package dre_bench_pkg;
         present_t entry;
         entry.source = head.source;
         entry.edge_number = present_edge;
+        entry.transfer_edge = transfer_edge;
         entry.word = word;
         present_log.push_back(entry);
       end
@@ -566,7 +571,7 @@ package dre_bench_pkg;
     endfunction
 
     // Rules-fired words of a hit sent alone: the first at first_latency, the rest right behind it
-    function void check_lone_hit(int source, string label, int first_latency = 7);
+    function void check_lone_hit(int source, string label, int first_latency = FIRST_WORD_EDGE);
       int total;
       longint latency;
       total = 0;
