@@ -176,6 +176,8 @@ module dre_mbist #(
   end
 
   // Register the SRAM bus
+  // Hold stays high across the idle cycle between a sweep and a pending run,
+  // because a run restarted by a core reset must not let hit_ready rise.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       hold_q <= 1'b1;
@@ -187,7 +189,7 @@ module dre_mbist #(
       check_q <= 1'b0;
       expect_q <= 1'b0;
     end else begin
-      hold_q <= phase_next != PHASE_IDLE;
+      hold_q <= phase_next != PHASE_IDLE || start_pending_q;
       sel_q <= phase_q == PHASE_SWEEP || phase_q == PHASE_MARCH;
       ce_q <= phase_q == PHASE_SWEEP || phase_q == PHASE_MARCH;
       we_q <= phase_q == PHASE_SWEEP || (phase_q == PHASE_MARCH && !op_read);
