@@ -23,7 +23,6 @@ module dre_input (
   logic              awake;
 
   assign arrive = hit_valid && hit_ready_q;
-  assign head_valid = count != 2'd0;
 
   always_comb begin
     count_next = count;
@@ -64,6 +63,11 @@ module dre_input (
     end
   end
 
-  assign head_word = buffer_word[read_pointer];
+  // Present an arriving word at the head when the buffer is empty
+  // HASH can then take the word at its own transfer edge. An arriving word
+  // that is not taken is still stored at the write pointer, and a word that
+  // is taken at once moves both pointers, so the count does not change.
+  assign head_valid = count != 2'd0 || arrive;
+  assign head_word = count == 2'd0 ? hit_data : buffer_word[read_pointer];
 
 endmodule
