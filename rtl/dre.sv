@@ -28,7 +28,6 @@ module dre
   localparam int RAMS = 8 + WAYS;
 
   logic                         rst_n_sync;
-  logic                         buffer_rst_n_q;
 
   logic                         hit_ready_q;
   logic                         take;
@@ -109,21 +108,16 @@ module dre
   );
 
   // Gate the stream handshakes with the reset
-  // These ports fall with rst_n, so no word transfers at an edge a cycle or
-  // more after the fall. The port buffers reset one edge after the rest of the
-  // core, so a word taken at the first edge, before the gating has reached
-  // the neighbour, lands in a working buffer and is lost with the others.
+  // rst_n_sync comes from a register, so both ports fall at a clk edge, one
+  // edge before the core registers reset, and no transfer is taken at the
+  // edge that clears the buffers behind them.
   assign hit_ready = hit_ready_q && rst_n_sync;
   assign evt_valid = event_valid && rst_n_sync;
-
-  always_ff @(posedge clk) begin
-    buffer_rst_n_q <= rst_n_sync;
-  end
 
   // IN stage
   dre_input u_input (
     .clk          (clk),
-    .buffer_rst_n (buffer_rst_n_q),
+    .rst_n_sync   (rst_n_sync),
     .hold         (mbist_hold),
     .hit_valid    (hit_valid),
     .hit_data     (hit_data),
@@ -246,7 +240,6 @@ module dre
   dre_event u_event (
     .clk            (clk),
     .rst_n_sync     (rst_n_sync),
-    .buffer_rst_n   (buffer_rst_n_q),
     .scan_en        (scan_en),
     .judge_kind     (judge_kind),
     .judge_word     (judge_word),

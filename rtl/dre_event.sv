@@ -5,7 +5,6 @@ module dre_event
 (
   input  logic                   clk,
   input  logic                   rst_n_sync,
-  input  logic                   buffer_rst_n,
   input  logic                   scan_en,
 
   input  logic [2:0]             judge_kind,
@@ -194,7 +193,7 @@ module dre_event
   end
 
   always_ff @(posedge clk) begin
-    if (!buffer_rst_n) begin
+    if (!rst_n_sync) begin
       out_count <= '0;
       event_valid <= 1'b0;
       event_data <= '0;

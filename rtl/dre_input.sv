@@ -2,7 +2,7 @@
 
 module dre_input (
   input  logic        clk,
-  input  logic        buffer_rst_n,
+  input  logic        rst_n_sync,
   input  logic        hold,
 
   input  logic        hit_valid,
@@ -35,7 +35,7 @@ module dre_input (
 
   // Keep ready low after a core reset until the initial sweep has ended
   always_ff @(posedge clk) begin
-    if (!buffer_rst_n) begin
+    if (!rst_n_sync) begin
       count <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;

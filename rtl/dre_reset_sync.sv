@@ -10,17 +10,14 @@ module dre_reset_sync (
   logic sync_q1;
   logic sync_n2;
 
-  // Hold stage 2 inverted
-  // The kit's flop with asynchronous reset has only a QN output, so an
-  // inverted second stage lets stage 1 drive it with no cell in between.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sync_q1 <= 1'b0;
-      sync_n2 <= 1'b1;
-    end else begin
-      sync_q1 <= 1'b1;
-      sync_n2 <= ~sync_q1;
-    end
+  // Sample both edges of rst_n
+  // Neither stage has an asynchronous reset, so the core reset and the port
+  // gating that follows it change only at clk edges, and the neighbours never
+  // see hit_ready or evt_valid fall between edges. Stage 2 is held inverted so
+  // that the kit's flop, which has only a QN output, drives it directly.
+  always_ff @(posedge clk) begin
+    sync_q1 <= rst_n;
+    sync_n2 <= ~sync_q1;
   end
 
   // Bypass the stages in test mode so that scan patterns control the reset
