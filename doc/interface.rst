@@ -341,7 +341,31 @@ Event words leave in stream order: all events of a word, and the answer to a pac
 Throughput and latency
 ----------------------
 
-Let the edge at which a hit transfers be edge 0. Its first event word is presented at edge 7, that is, ``evt_valid`` is high with that word from edge 7, and it transfers at edge 8 when ``evt_ready`` is high. Without back-pressure and without events of other hits ahead of it, the words of one hit are presented at edges 7, 8, 9 and 10 at most, so the latency of every event word is 10 cycles or less. A hit whose own bucket fires nothing gives its first word, from the chained bucket, at edge 8. A cause 4 event is presented at edge 7 after the interrupting word transfers, and that word's own events follow from edge 8.
+Latency is counted from the edge at which a hit transfers on the hit stream (edge 0) to the edge at which an event word transfers on the event stream. A hit that finds the input buffer empty goes straight into the pipeline. Its first event word is presented at edge 6, that is, ``evt_valid`` is high with that word from edge 6, and it transfers at edge 7 when ``evt_ready`` is high. Without back-pressure and without events of other hits ahead of it, the words of one hit transfer at edges 7, 8, 9 and 10 at most, so the latency of every event word is 10 cycles or less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, with ``evt_ready`` high
+     - Presented at edge
+     - Transferred at edge
+   * - First word of a hit
+     - 6
+     - 7
+   * - Words of a hit whose bucket and chained bucket all fire
+     - 6, 7, 8, 9
+     - 7, 8, 9, 10
+   * - First word of a hit whose own bucket fires nothing, from its chained bucket
+     - 7
+     - 8
+   * - Cause 4 event, counted from the transfer of the interrupting word
+     - 6
+     - 7
+   * - First word of the interrupting word, counted from its own transfer
+     - 7
+     - 8
+
+A word that transfers while an earlier word still waits in the input buffer enters the pipeline one cycle later for each word ahead of it, and its events are later by as many cycles. This happens only under contention: behind a chained bucket or a cut-short packet in continuous traffic, and while admission is held.
 
 The block accepts one word per cycle, with these exceptions:
 

@@ -47,7 +47,7 @@ The context keeps six 32-bit segments (192 bits), six seen bits with 8-bit stamp
 Pipeline
 --------
 
-A hit that transfers on the hit stream at clock edge 0 moves through the stages below, one stage a cycle. The edge column gives the rising edge of ``clk`` at which the stage's registers load. Nothing stalls after HASH, because the SRAMs do not hold their read data. Flow control therefore happens at admission in HASH, which takes a word only when room is reserved for everything it can produce (see `Admission and reservations`_).
+A hit that transfers on the hit stream at clock edge 0 moves through the stages below, one stage a cycle. The edge column gives the rising edge of ``clk`` at which the stage's registers load, for a hit that finds the input buffer empty. HASH then takes the word straight from the port at its transfer edge. A word that HASH cannot take at once is written into the input buffer and goes on from there one or more edges later. Nothing stalls after HASH, because the SRAMs do not hold their read data. Flow control therefore happens at admission in HASH, which takes a word only when room is reserved for everything it can produce (see `Admission and reservations`_).
 
 .. list-table::
    :header-rows: 1
@@ -59,47 +59,49 @@ A hit that transfers on the hit stream at clock edge 0 moves through the stages 
      - Placed
    * - IN
      - 0
-     - The word enters the two-entry input buffer, so that ``hit_ready`` comes from a register
+     - The word transfers. It is written into the two-entry input buffer when HASH does not take it, so that ``hit_ready`` comes from a register
      - West edge
    * - HASH
-     - 1
-     - Type decode, admission and reservation, the three H3 positions, the bucket index, configuration decode
-     - West
+     - 0
+     - Head select (port when the buffer is empty, else buffer), type decode, admission and reservation, the three H3 positions, the bucket index, configuration decode
+     - West edge
    * - ISSUE
-     - 2
+     - 1
      - Port arbitration of every SRAM. Each SRAM samples its address and write pins at this edge
      - Beside each macro
    * - READ
-     - 3
+     - 2
      - SRAM read data captured. Chain detection, and the write-back buffer lookup by slot
      - Below the macros
    * - MERGE
-     - 4
+     - 3
      - Context source select, forward and merge, stamp and flow tag update. Tag compare of the records, which needs no context
      - Below the context banks
    * - SELECT
-     - 5
+     - 4
      - Field selects and the bit selects of every required hit (48 at four ways)
      - Below the candidate macros
    * - JUDGE
-     - 6
+     - 5
      - Bit reduction, stamp order check, fire vector
      - Below the candidate macros
    * - QUEUE
-     - 7
+     - 6
      - Packing of fired rules into words, queue write, or bypass of an empty queue into OUT
      - East
    * - OUT
-     - 7
-     - Two-entry output buffer, so that ``evt_ready`` loads only local registers
+     - 6
+     - Two-entry output buffer, so that ``evt_ready`` loads only local registers. The word transfers at edge 7 at the earliest
      - East edge
 
 Latency
 ~~~~~~~
 
-The SRAMs sample their pins at edge 2 and give read data 218 ps later, which READ captures at edge 3. The context is merged at edge 4, the bit selects load at 5 and the fire vector at 6. At edge 7 the first word of the hit is written into OUT directly when the queue is empty, so ``evt_valid`` is high with it from edge 7. That is the first event word's latency of 7 cycles.
+Latency is counted from the edge at which the hit transfers on the hit stream to the edge at which an event word transfers on the event stream, because the flow-action block's window closes on what it has taken, not on what it has been offered. The SRAMs sample their pins at edge 1 and give read data 218 ps later, which READ captures at edge 2. The context is merged at edge 3, the bit selects load at 4 and the fire vector at 5. At edge 6 the first word of the hit is written into OUT directly when the queue is empty, so ``evt_valid`` is high with it from edge 6, and it transfers at edge 7. That is the first event word's latency of 7 cycles.
 
-A bucket gives at most two words, because at most six ways fire at three rules a word. A chained bucket is read one cycle behind the hit's own bucket (see `Chain read`_) and gives at most two more. OUT presents one word a cycle, so in the worst case, with every record of a bucket and of its chained bucket firing and no other traffic, the words are presented at edges 7, 8, 9 and 10. The bound of 10 cycles is met with no cycle to spare. No stage may be added between MERGE and OUT, and a bucket is followed to one chained bucket at most. The chained bucket's own chain bits are ignored.
+A bucket gives at most two words, because at most six ways fire at three rules a word. A chained bucket is read one cycle behind the hit's own bucket (see `Chain read`_) and gives at most two more. OUT presents one word a cycle, so in the worst case, with every record of a bucket and of its chained bucket firing and no other traffic, the words are presented at edges 6, 7, 8 and 9 and transfer at edges 7, 8, 9 and 10. The bound of 10 cycles is met with no cycle to spare.
+
+The bound holds for a hit that finds the input buffer empty, which is always the case without contention. Behind a chained bucket or a cut-short packet in continuous traffic, one word stays in the input buffer, and each later hit enters HASH one edge after its transfer until the traffic pauses. Because HASH takes its word from the port, the decode, admission and hash of that word share the input budget (see `Timing budgets`_). No stage may be added between MERGE and OUT, and a bucket is followed to one chained bucket at most. The chained bucket's own chain bits are ignored.
 
 Hazards
 -------
@@ -107,10 +109,10 @@ Hazards
 Context forwarding
 ~~~~~~~~~~~~~~~~~~
 
-The context of a hit is read at ISSUE (edge 2) and merged at MERGE (edge 4), so up to two earlier hits of the same slot can be between its read and its merge. The write-back buffer is looked up by the hit's slot in the READ cycle and the result is registered at edge 3. MERGE then takes its source in this order:
+The context of a hit is read at ISSUE (edge 1) and merged at MERGE (edge 3), so up to two earlier hits of the same slot can be between its read and its merge. The write-back buffer is looked up by the hit's slot in the READ cycle and the result is registered at edge 2. MERGE then takes its source in this order:
 
 1. the MERGE register itself, when it holds the same slot (the hit accepted one cycle earlier);
-2. the merge result before that, held one more cycle, when it has the same slot (the hit accepted two cycles earlier, whose buffer write at edge 3 came too late for the lookup);
+2. the merge result before that, held one more cycle, when it has the same slot (the hit accepted two cycles earlier, whose buffer write at edge 2 came too late for the lookup);
 3. the write-back buffer entry found at READ;
 4. the SRAM data captured at READ.
 
@@ -129,7 +131,7 @@ A hit reserves one buffer entry at admission. A bank that is read at every ISSUE
 Chain read
 ~~~~~~~~~~
 
-A bucket chains when any of its valid records has chain valid set, and the lowest such way's chain bucket is used. Chain detection is made in the READ cycle from the SRAM outputs, and the chain read takes the next ISSUE slot (edge 3). For that cycle the HASH register and the input buffer hold, so the word behind the hit issues one edge later. This is the one-cycle cost of a chained bucket. The chained records follow the hit's own records through SELECT and JUDGE one cycle behind, against the same merged context, with no second context update.
+A bucket chains when any of its valid records has chain valid set, and the lowest such way's chain bucket is used. Chain detection is made in the READ cycle from the SRAM outputs, and the chain read takes the next ISSUE slot (edge 2). For that cycle the HASH register and the input buffer hold, so the word behind the hit issues one edge later. This is the one-cycle cost of a chained bucket. The chained records follow the hit's own records through SELECT and JUDGE one cycle behind, against the same merged context, with no second context update.
 
 Because the word behind the hit is held, a chain read always takes the ISSUE slot ahead of it. A chain read into a bucket that the next word rewrites therefore reads the old record.
 
