@@ -379,19 +379,21 @@ No word is lost or reordered by these holds.
 Core reset
 ----------
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. It must be held low for at least 4 ``clk`` cycles. While it is low:
+``rst_n`` is asynchronous to ``clk``. Both of its edges pass through a two-stage synchronizer on ``clk``, so the core reset starts and ends at ``clk`` edges, and ``hit_ready`` and ``evt_valid`` change only just after a rising edge of ``clk``. ``rst_n`` must be held low for at least 5 ``clk`` cycles, with ``clk`` running.
 
-- ``hit_ready`` and ``evt_valid`` are forced low through the synchronizer's output, which falls with ``rst_n``, so neither stream transfers at any edge from one ``clk`` cycle after the fall of ``rst_n`` on;
-- every word in the input buffer, pipeline, write-back buffer, event queue and output buffer is lost;
-- every seed row is cleared.
+Let edge 1 be the first rising edge of ``clk`` after ``rst_n`` falls, and let edge S be the first edge at which the synchronizer samples ``rst_n`` low. S is 1, or 2 when ``rst_n`` falls too close before edge 1. Then:
+
+- up to edge S + 1 the block runs as usual, so words can transfer on both streams at edges 1 to S + 1;
+- just after edge S + 1 (edge 2 or 3), ``hit_ready`` and ``evt_valid`` fall, and they stay low until the reset has ended;
+- at edge S + 2 (edge 3 or 4), every core register is reset. Every word in the input buffer, pipeline, write-back buffer, event queue and output buffer is lost, including the hit words taken at edges 1 to S + 1, and every seed row is cleared.
+
+No transfer is taken at edge S + 2 or later, so no register behind a port takes a word while it is in reset. Event words that transferred up to edge S + 1 are delivered. A word that was presented on the event stream and had not transferred when ``evt_valid`` fell is lost, which is the one case in which ``evt_valid`` falls before its word transfers. With the minimum length of 5 cycles, the core is reset by edge 4, while ``rst_n`` is still low, with one edge to spare.
 
 The TAP and the memory BIST result (done and fail flags) are not changed by a core reset. If a memory BIST run was in progress, it is aborted, and it starts again once the reset has ended for as long as MBIST_RUN stays the current instruction.
 
-The input buffer and the output buffer enter reset one edge after the rest of the core, so that the gating of ``hit_ready`` and ``evt_valid`` is seen by the neighbours before any register behind the ports is cleared. A word that transfers at an edge less than one cycle after the fall of ``rst_n`` is therefore taken into a buffer that is still working, and is then lost with the other words in flight. No transfer is ever taken by a register that is in reset.
+After ``rst_n`` rises, the core leaves reset two or three ``clk`` edges later, and an initialisation sweep clears every context and every table entry in 256 cycles. ``hit_ready`` rises within 270 ``clk`` cycles of the rising edge of ``rst_n``, and a word may be sent in the first cycle that ``hit_ready`` is high. When MBIST_RUN is still the current instruction, the memory BIST run starts again after the sweep, and ``hit_ready`` stays low until it ends, under 3,300 cycles after the rising edge of ``rst_n``.
 
-After ``rst_n`` rises, an initialisation sweep clears every context and every table entry in 256 cycles. ``hit_ready`` rises within 270 ``clk`` cycles of the rising edge of ``rst_n``, and a word may be sent in the first cycle that ``hit_ready`` is high. When MBIST_RUN is still the current instruction, the memory BIST run starts again after the sweep, and ``hit_ready`` stays low until it ends, under 3,300 cycles after the rising edge of ``rst_n``.
-
-With ``test_mode`` high, the synchronizer is bypassed and ``rst_n`` acts directly, so that scan patterns control it.
+With ``test_mode`` high, the synchronizer is bypassed and ``rst_n`` acts directly, also on ``hit_ready`` and ``evt_valid``, so that scan patterns control it.
 
 Test access port
 ----------------
