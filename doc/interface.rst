@@ -309,7 +309,15 @@ Errors
      - Data word outside a packet
      - The data word's bits 57:0
 
-A word that cuts a record write short, by arriving before its last data word, ends the packet with a cause 4 event and no write. The interrupting word is then decoded on its own, so a header starts a new packet and a hit is processed as usual. The cause 4 event comes first, and the interrupting word enters the pipeline one cycle later than it would have. A hit with cause 3 changes no context and looks up no bucket.
+A word that cuts a record write short, by arriving before its last data word, ends the packet with a cause 4 event and no write. The interrupting word is then decoded on its own, so a header starts a new packet and a hit is processed as usual. A hit with cause 3 changes no context and looks up no bucket.
+
+The events of a cut-short packet leave in this order:
+
+1. the events of every word ahead of the packet;
+2. the cause 4 event of the packet;
+3. the events of the interrupting word, that is, its rules-fired words, its own error event, or, for a header, the answer to the packet that it starts.
+
+The cause 4 event takes a pipeline slot of its own, and the interrupting word waits in the input buffer for one cycle, so it enters the pipeline one cycle later than it would have. The block admits each of the two only when the event queue has room for every word that it can produce, so a cut-short packet never loses an event, however full the event queue is. When the queue is full, the interrupting word waits at the head of the input buffer until ``evt_ready`` has drained enough words, and ``hit_ready`` falls once the buffer is full.
 
 Event stream words
 ------------------
@@ -480,6 +488,8 @@ Requests that meet
      - Both buckets are judged against the one updated context, and the chained bucket's events follow
    * - Event queue full
      - Admission pauses; no event is lost
+   * - A packet cut short while the event queue is full
+     - The cause 4 event, then the interrupting word's events, all delivered once ``evt_ready`` drains the queue
    * - A core reset and a memory BIST run
      - The run is aborted and starts again after the reset
    * - A core reset and a status read on the TAP

@@ -140,12 +140,12 @@ Configuration ordering
 
 Every word of the hit stream carries its type, so packet framing never depends on a word count. A record write is a header and two data words. The write uses the candidate SRAM's ISSUE slot of the last data word, so a hit behind the packet reads the new record and a hit ahead of it reads the old one. A seed write is a one-word packet and changes the seed registers at its HASH edge, so the words behind it are hashed with the new row.
 
-Every packet is answered by one event, after its write, in stream order with the events of the hits ahead of it, because the answer travels in the packet's own pipeline slot. A word of another type that arrives before a record write's last data word ends the packet with a cause 4 error and no write. The error takes the pipeline slot, and the interrupting word is decoded on its own one cycle later. Error causes and the acknowledgement layout are in *Straubing-DRE interface*, section Errors.
+Every packet is answered by one event, after its write, in stream order with the events of the hits ahead of it, because the answer travels in the packet's own pipeline slot. A word of another type that arrives before a record write's last data word ends the packet with a cause 4 error and no write. The error takes a pipeline slot of its own while the interrupting word stays at the head of the input buffer, and the interrupting word is decoded on its own one cycle later. Error causes and the acknowledgement layout are in *Straubing-DRE interface*, section Errors.
 
 Admission and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-HASH admits a word only when the write-back buffer and the event queue have room for everything the words in flight can still produce. A hit reserves one buffer entry and four queue words (two for its bucket and two for a chained bucket). A configuration word that ends a packet, and any word in error, reserves one queue word. A hit's queue reservation is released when its words are written at QUEUE, at most 7 cycles after it was taken (edge 1 to edge 8 with a chained bucket).
+HASH admits a word only when the write-back buffer and the event queue have room for everything the words in flight can still produce. A hit reserves one buffer entry and four queue words (two for its bucket and two for a chained bucket). The last word of a packet, and any word in error, reserves one queue word. A cause 4 error is a slot of its own with its own one-word reservation, and the interrupting word is admitted behind it with the reservation of its own kind (four words for a hit). Every slot therefore produces at most the words that it reserved, so a packet cut short next to a full queue loses no event. A hit's queue reservation is released when its words are written at QUEUE, at most 7 cycles after it was taken (from its HASH edge to the seventh edge after it, with a chained bucket).
 
 At one hit a cycle, at most seven hits hold reservations, which is 7 x 4 = 28 words, and the output buffer holds two more, so at most 30 words are in flight between admission and the port. The queue has 32, so reservations alone never hold a hit while ``evt_ready`` stays high. Only words that pile up in the queue can, when the hits give more than one word a cycle. QUEUE can write two words in a cycle and OUT takes one, so sustained back-pressure on the event stream reaches ``hit_ready`` through admission and the input buffer, and no word is lost.
 
