@@ -373,7 +373,7 @@ Latency is counted from the edge at which a hit transfers on the hit stream (edg
      - 7
      - 8
 
-A word that transfers while an earlier word still waits in the input buffer enters the pipeline one cycle later for each word ahead of it, and its events are later by as many cycles. This happens only under contention: behind a chained bucket or a cut-short packet in continuous traffic, and while admission is held.
+A word that transfers while an earlier word still waits in the input buffer enters the pipeline one cycle later for each word ahead of it, and its events are later by as many cycles. This happens only under contention: behind a chained bucket or a cut-short packet in continuous traffic, and while admission is held. The word that cuts a packet short always waits one cycle behind the cause 4 event, even in an idle block, so a hit that cuts a packet short and gives four words transfers its last word at edge 11.
 
 The block accepts one word per cycle, with these exceptions:
 
