@@ -387,7 +387,7 @@ No word is lost or reordered by these holds.
 Core reset
 ----------
 
-``rst_n`` is asynchronous to ``clk``. Both of its edges pass through a two-stage synchronizer on ``clk``, so the core reset starts and ends at ``clk`` edges, and ``hit_ready`` and ``evt_valid`` change only just after a rising edge of ``clk``. ``rst_n`` must be held low for at least 5 ``clk`` cycles, with ``clk`` running.
+``rst_n`` is asynchronous to ``clk``. Both of its edges are synchronized to ``clk`` before they reach the core, so the core reset starts and ends at ``clk`` edges, and ``hit_ready`` and ``evt_valid`` change only just after a rising edge of ``clk``. ``rst_n`` must be held low for at least 5 ``clk`` cycles, with ``clk`` running.
 
 Let edge 1 be the first rising edge of ``clk`` after ``rst_n`` falls, and let edge S be the first edge at which the synchronizer samples ``rst_n`` low. S is 1, or 2 when ``rst_n`` falls too close before edge 1. Then:
 
@@ -399,7 +399,7 @@ No transfer is taken at edge S + 2 or later, so no register behind a port takes 
 
 The TAP and the memory BIST result (done and fail flags) are not changed by a core reset. If a memory BIST run was in progress, it is aborted, and it starts again once the reset has ended for as long as MBIST_RUN stays the current instruction.
 
-After ``rst_n`` rises, the core leaves reset two or three ``clk`` edges later, and an initialisation sweep clears every context and every table entry in 256 cycles. ``hit_ready`` rises within 270 ``clk`` cycles of the rising edge of ``rst_n``, and a word may be sent in the first cycle that ``hit_ready`` is high. When MBIST_RUN is still the current instruction, the memory BIST run starts again after the sweep, and ``hit_ready`` stays low until it ends, under 3,300 cycles after the rising edge of ``rst_n``.
+After ``rst_n`` rises, the core leaves reset just after the third or fourth rising edge of ``clk``, and an initialisation sweep clears every context and every table entry in 256 cycles. ``hit_ready`` rises within 270 ``clk`` cycles of the rising edge of ``rst_n``, and a word may be sent in the first cycle that ``hit_ready`` is high. When MBIST_RUN is still the current instruction, the memory BIST run starts again after the sweep, and ``hit_ready`` stays low until it ends, under 3,300 cycles after the rising edge of ``rst_n``.
 
 With ``test_mode`` high, the synchronizer is bypassed and ``rst_n`` acts directly, also on ``hit_ready`` and ``evt_valid``, so that scan patterns control it.
 

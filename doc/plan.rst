@@ -201,13 +201,13 @@ Clock gates are ``dre_clock_gate`` instances of the kit's ICG, used on the wide 
 Resets
 ~~~~~~
 
-Both edges of ``rst_n`` pass through the two-stage synchronizer ``u_reset_sync``, whose stages have no asynchronous reset. Its output ``rst_n_sync`` therefore comes from a register and follows ``rst_n`` two ``clk`` edges late, or three when ``rst_n`` changes too close before an edge for the first stage to resolve. Every core register resets synchronously from ``rst_n_sync``, because asap7's scan flip-flops have no asynchronous reset. In ``func`` and ``mbist``, ``rst_n`` reaches only the data pin of the first stage. In ``shift``, ``test_mode`` selects ``rst_n`` itself as ``rst_n_sync``, so that scan patterns control the reset.
+Both edges of ``rst_n`` reach the core through the reset synchronizer ``u_reset_sync``, which has three stages. ``rst_n`` clears the first stage asynchronously, and the second and third stages sample it on ``clk``, so their output ``rst_n_sync`` comes from a register. It falls just after the second or third rising edge after ``rst_n`` falls, and rises just after the third or fourth rising edge after ``rst_n`` rises. Every core register resets synchronously from ``rst_n_sync``, because asap7's scan flip-flops have no asynchronous reset. ``rst_n`` has no input delay, so it must not reach a data pin, where it would be an unconstrained endpoint. In ``func`` and ``mbist`` it reaches only the asynchronous clear of the first stage. In ``shift``, ``test_mode`` selects ``rst_n`` itself as ``rst_n_sync``, so that scan patterns control the reset.
 
 ``hit_ready`` and ``evt_valid`` are gated by ``rst_n_sync``. They fall just after the edge at which ``rst_n_sync`` falls, one edge before the core registers reset, so no word transfers at the edge that clears the buffers behind the ports, and the input and output buffers reset with the rest of the core. The gating is an ordinary ``clk`` path, timed within the port budgets below. A reset that reached these ports asynchronously would change them at any point of the cycle, including the neighbours' sampling edge, and no maximum-delay bound can prevent that, because ``rst_n`` has no fixed phase to ``clk``.
 
 For two or three edges after ``rst_n`` falls, until ``rst_n_sync`` falls, the block runs as usual. Words still transfer on both streams, and the hit words taken are lost at the core reset with everything else in flight. *Straubing-DRE interface*, section Core reset, gives the edges.
 
-The specified minimum of ``rst_n`` is 5 ``clk`` cycles. The first edge after the fall can come too soon to count, the two stages take two more, and every core register is at its reset value by the fourth rising edge after the fall. The fifth edge is spare, so the core is in reset before ``rst_n`` rises. Registers behind clock gates need no extra edge, because ``rst_n_sync`` opens their gates from a register, in time for the same edge as the other registers.
+The specified minimum of ``rst_n`` is 5 ``clk`` cycles. The first edge after the fall can come too soon for the second stage to count, the second and third stages take two edges, and every core register is at its reset value by the fourth rising edge after the fall. The fifth edge is spare, so the core is in reset before ``rst_n`` rises. Registers behind clock gates need no extra edge, because ``rst_n_sync`` opens their gates from a register, in time for the same edge as the other registers.
 
 ``trst_n`` resets the TAP and the ``tck`` side of ``u_done_sync`` asynchronously, and must be low for at least one ``tck`` cycle. The memory BIST done and fail flags are cleared by neither reset, only by the next start, so that a core reset during a status read cannot change the result. What each reset does alone is given in *Straubing-DRE interface*, sections Core reset and Test access port.
 

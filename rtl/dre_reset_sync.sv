@@ -9,18 +9,29 @@ module dre_reset_sync (
 
   logic sync_q1;
   logic sync_n2;
+  logic sync_q3;
 
-  // Sample both edges of rst_n
-  // Neither stage has an asynchronous reset, so the core reset and the port
-  // gating that follows it change only at clk edges, and the neighbours never
-  // see hit_ready or evt_valid fall between edges. Stage 2 is held inverted so
-  // that the kit's flop, which has only a QN output, drives it directly.
+  // Catch the fall of rst_n in stage 1
+  // Only stage 1 is cleared asynchronously. Stages 2 and 3 sample it, so both
+  // edges of rst_n reach rst_n_sync through two clocked stages, and the core
+  // reset and the port gating that follows it change only at clk edges.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_q1 <= 1'b0;
+    end else begin
+      sync_q1 <= 1'b1;
+    end
+  end
+
+  // Hold stage 2 inverted
+  // The kit's flip-flops have only a QN output, so alternating the polarity
+  // lets each stage drive the next with no cell in between.
   always_ff @(posedge clk) begin
-    sync_q1 <= rst_n;
     sync_n2 <= ~sync_q1;
+    sync_q3 <= ~sync_n2;
   end
 
   // Bypass the stages in test mode so that scan patterns control the reset
-  assign rst_n_sync = test_mode ? rst_n : ~sync_n2;
+  assign rst_n_sync = test_mode ? rst_n : sync_q3;
 
 endmodule
