@@ -395,7 +395,7 @@ Let edge 1 be the first rising edge of ``clk`` after ``rst_n`` falls, and let ed
 - just after edge S + 1 (edge 2 or 3), ``hit_ready`` and ``evt_valid`` fall, and they stay low until the reset has ended;
 - at edge S + 2 (edge 3 or 4), every core register is reset. Every word in the input buffer, pipeline, write-back buffer, event queue and output buffer is lost, including the hit words taken at edges 1 to S + 1, and every seed row is cleared.
 
-No transfer is taken at edge S + 2 or later, so no register behind a port takes a word while it is in reset. Event words that transferred up to edge S + 1 are delivered. A word that was presented on the event stream and had not transferred when ``evt_valid`` fell is lost, which is the one case in which ``evt_valid`` falls before its word transfers. With the minimum length of 5 cycles, the core is reset by edge 4, while ``rst_n`` is still low, with one edge to spare.
+No transfer is taken at edge S + 2 or later, so no register behind a port takes a word while it is in reset. Event words that transferred up to edge S + 1 are delivered. A word that was presented on the event stream and had not transferred when ``evt_valid`` fell is lost, which is the one case in which ``evt_valid`` falls before its word transfers. With the minimum length of 5 cycles, the core is reset by edge 4, while ``rst_n`` is still low, with one edge to spare. At power-up, ``hit_ready`` and ``evt_valid`` are undefined until just after the second rising edge of ``clk`` at which ``rst_n`` is low, because they are gated from a register that ``clk`` must first load.
 
 The TAP and the memory BIST result (done and fail flags) are not changed by a core reset. If a memory BIST run was in progress, it is aborted, and it starts again once the reset has ended for as long as MBIST_RUN stays the current instruction.
 
