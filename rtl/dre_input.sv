@@ -53,8 +53,8 @@ module dre_input (
   // Store arriving words in turn
   // The words stay in place and the head is selected by pointer, so the late
   // take signal reaches only the pointers and the count. The free entry at
-  // the write pointer samples hit_data in every cycle, so hit_valid reaches
-  // only the pointer, the count and the ready register.
+  // the write pointer samples hit_data in every cycle, so the buffer itself
+  // needs no enable from hit_valid.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
       if (count != 2'd2 && write_pointer == 1'(entry)) begin
