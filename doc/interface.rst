@@ -309,7 +309,15 @@ Errors
      - Data word outside a packet
      - The data word's bits 57:0
 
-A word that cuts a record write short, by arriving before its last data word, ends the packet with a cause 4 event and no write. The interrupting word is then decoded on its own, so a header starts a new packet and a hit is processed as usual. The cause 4 event comes first, and the interrupting word enters the pipeline one cycle later than it would have. A hit with cause 3 changes no context and looks up no bucket.
+A word that cuts a record write short, by arriving before its last data word, ends the packet with a cause 4 event and no write. The interrupting word is then decoded on its own, so a header starts a new packet and a hit is processed as usual. A hit with cause 3 changes no context and looks up no bucket.
+
+The events of a cut-short packet leave in this order:
+
+1. the events of every word ahead of the packet;
+2. the cause 4 event of the packet;
+3. the events of the interrupting word, that is, its rules-fired words, its own error event, or, for a header, the answer to the packet that it starts.
+
+The cause 4 event takes a pipeline slot of its own, and the interrupting word waits in the input buffer for one cycle, so it enters the pipeline one cycle later than it would have. The block admits each of the two only when the event queue has room for every word that it can produce, so a cut-short packet never loses an event, however full the event queue is. When the queue is full, the interrupting word waits at the head of the input buffer until ``evt_ready`` has drained enough words, and ``hit_ready`` falls once the buffer is full.
 
 Event stream words
 ------------------
@@ -341,7 +349,31 @@ Event words leave in stream order: all events of a word, and the answer to a pac
 Throughput and latency
 ----------------------
 
-Let the edge at which a hit transfers be edge 0. Its first event word is presented at edge 7, that is, ``evt_valid`` is high with that word from edge 7, and it transfers at edge 8 when ``evt_ready`` is high. Without back-pressure and without events of other hits ahead of it, the words of one hit are presented at edges 7, 8, 9 and 10 at most, so the latency of every event word is 10 cycles or less. A hit whose own bucket fires nothing gives its first word, from the chained bucket, at edge 8. A cause 4 event is presented at edge 7 after the interrupting word transfers, and that word's own events follow from edge 8.
+Latency is counted from the edge at which a hit transfers on the hit stream (edge 0) to the edge at which an event word transfers on the event stream. A hit that finds the input buffer empty goes straight into the pipeline. Its first event word is presented at edge 6, that is, ``evt_valid`` is high with that word from edge 6, and it transfers at edge 7 when ``evt_ready`` is high. Without back-pressure and without events of other hits ahead of it, the words of one hit transfer at edges 7, 8, 9 and 10 at most, so the latency of every event word is 10 cycles or less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, with ``evt_ready`` high
+     - Presented at edge
+     - Transferred at edge
+   * - First word of a hit
+     - 6
+     - 7
+   * - Words of a hit whose bucket and chained bucket all fire
+     - 6, 7, 8, 9
+     - 7, 8, 9, 10
+   * - First word of a hit whose own bucket fires nothing, from its chained bucket
+     - 7
+     - 8
+   * - Cause 4 event, counted from the transfer of the interrupting word
+     - 6
+     - 7
+   * - First word of the interrupting word, counted from its own transfer
+     - 7
+     - 8
+
+A word that transfers while an earlier word still waits in the input buffer enters the pipeline one cycle later for each word ahead of it, and its events are later by as many cycles. This happens only under contention: behind a chained bucket or a cut-short packet in continuous traffic, and while admission is held. The word that cuts a packet short always waits one cycle behind the cause 4 event, even in an idle block, so a hit that cuts a packet short and gives four words transfers its last word at edge 11.
 
 The block accepts one word per cycle, with these exceptions:
 
@@ -355,19 +387,21 @@ No word is lost or reordered by these holds.
 Core reset
 ----------
 
-``rst_n`` is asserted asynchronously and released through a two-stage synchronizer. It must be held low for at least 4 ``clk`` cycles. While it is low:
+``rst_n`` is asynchronous to ``clk``. Both of its edges are synchronized to ``clk`` before they reach the core, so the core reset starts and ends at ``clk`` edges, and ``hit_ready`` and ``evt_valid`` change only just after a rising edge of ``clk``. ``rst_n`` must be held low for at least 5 ``clk`` cycles, with ``clk`` running.
 
-- ``hit_ready`` and ``evt_valid`` are forced low through the synchronizer's output, which falls with ``rst_n``, so neither stream transfers at any edge from one ``clk`` cycle after the fall of ``rst_n`` on;
-- every word in the input buffer, pipeline, write-back buffer, event queue and output buffer is lost;
-- every seed row is cleared.
+Let edge 1 be the first rising edge of ``clk`` after ``rst_n`` falls, and let edge S be the first edge at which the synchronizer samples ``rst_n`` low. S is 1, or 2 when ``rst_n`` falls too close before edge 1. Then:
+
+- up to edge S + 1 the block runs as usual, so words can transfer on both streams at edges 1 to S + 1;
+- just after edge S + 1 (edge 2 or 3), ``hit_ready`` and ``evt_valid`` fall, and they stay low until the reset has ended;
+- at edge S + 2 (edge 3 or 4), every core register is reset. Every word in the input buffer, pipeline, write-back buffer, event queue and output buffer is lost, including the hit words taken at edges 1 to S + 1, and every seed row is cleared.
+
+No transfer is taken at edge S + 2 or later, so no register behind a port takes a word while it is in reset. Event words that transferred up to edge S + 1 are delivered. A word that was presented on the event stream and had not transferred when ``evt_valid`` fell is lost, which is the one case in which ``evt_valid`` falls before its word transfers. With the minimum length of 5 cycles, the core is reset by edge 4, while ``rst_n`` is still low, with one edge to spare. At power-up, ``hit_ready`` and ``evt_valid`` are undefined until just after the second rising edge of ``clk`` at which ``rst_n`` is low, because they are gated from a register that ``clk`` must first load.
 
 The TAP and the memory BIST result (done and fail flags) are not changed by a core reset. If a memory BIST run was in progress, it is aborted, and it starts again once the reset has ended for as long as MBIST_RUN stays the current instruction.
 
-The input buffer and the output buffer enter reset one edge after the rest of the core, so that the gating of ``hit_ready`` and ``evt_valid`` is seen by the neighbours before any register behind the ports is cleared. A word that transfers at an edge less than one cycle after the fall of ``rst_n`` is therefore taken into a buffer that is still working, and is then lost with the other words in flight. No transfer is ever taken by a register that is in reset.
+After ``rst_n`` rises, the core leaves reset just after the third or fourth rising edge of ``clk``, and an initialisation sweep clears every context and every table entry in 256 cycles. ``hit_ready`` rises within 270 ``clk`` cycles of the rising edge of ``rst_n``, and a word may be sent in the first cycle that ``hit_ready`` is high. When MBIST_RUN is still the current instruction, the memory BIST run starts again after the sweep, and ``hit_ready`` stays low until it ends, under 3,300 cycles after the rising edge of ``rst_n``.
 
-After ``rst_n`` rises, an initialisation sweep clears every context and every table entry in 256 cycles. ``hit_ready`` rises within 270 ``clk`` cycles of the rising edge of ``rst_n``, and a word may be sent in the first cycle that ``hit_ready`` is high. When MBIST_RUN is still the current instruction, the memory BIST run starts again after the sweep, and ``hit_ready`` stays low until it ends, under 3,300 cycles after the rising edge of ``rst_n``.
-
-With ``test_mode`` high, the synchronizer is bypassed and ``rst_n`` acts directly, so that scan patterns control it.
+With ``test_mode`` high, the synchronizer is bypassed and ``rst_n`` acts directly, also on ``hit_ready`` and ``evt_valid``, so that scan patterns control it.
 
 Test access port
 ----------------
@@ -454,6 +488,8 @@ Requests that meet
      - Both buckets are judged against the one updated context, and the chained bucket's events follow
    * - Event queue full
      - Admission pauses; no event is lost
+   * - A packet cut short while the event queue is full
+     - The cause 4 event, then the interrupting word's events, all delivered once ``evt_ready`` drains the queue
    * - A core reset and a memory BIST run
      - The run is aborted and starts again after the reset
    * - A core reset and a status read on the TAP

@@ -47,7 +47,7 @@ The context keeps six 32-bit segments (192 bits), six seen bits with 8-bit stamp
 Pipeline
 --------
 
-A hit that transfers on the hit stream at clock edge 0 moves through the stages below, one stage a cycle. The edge column gives the rising edge of ``clk`` at which the stage's registers load. Nothing stalls after HASH, because the SRAMs do not hold their read data. Flow control therefore happens at admission in HASH, which takes a word only when room is reserved for everything it can produce (see `Admission and reservations`_).
+A hit that transfers on the hit stream at clock edge 0 moves through the stages below, one stage a cycle. The edge column gives the rising edge of ``clk`` at which the stage's registers load, for a hit that finds the input buffer empty. HASH then takes the word straight from the port at its transfer edge. A word that HASH cannot take at once is written into the input buffer and goes on from there one or more edges later. Nothing stalls after HASH, because the SRAMs do not hold their read data. Flow control therefore happens at admission in HASH, which takes a word only when room is reserved for everything it can produce (see `Admission and reservations`_).
 
 .. list-table::
    :header-rows: 1
@@ -59,47 +59,49 @@ A hit that transfers on the hit stream at clock edge 0 moves through the stages 
      - Placed
    * - IN
      - 0
-     - The word enters the two-entry input buffer, so that ``hit_ready`` comes from a register
+     - The word transfers. It is written into the two-entry input buffer when HASH does not take it, so that ``hit_ready`` comes from a register
      - West edge
    * - HASH
-     - 1
-     - Type decode, admission and reservation, the three H3 positions, the bucket index, configuration decode
-     - West
+     - 0
+     - Head select (port when the buffer is empty, else buffer), type decode, admission and reservation, the three H3 positions, the bucket index, configuration decode
+     - West edge
    * - ISSUE
-     - 2
+     - 1
      - Port arbitration of every SRAM. Each SRAM samples its address and write pins at this edge
      - Beside each macro
    * - READ
-     - 3
+     - 2
      - SRAM read data captured. Chain detection, and the write-back buffer lookup by slot
      - Below the macros
    * - MERGE
-     - 4
+     - 3
      - Context source select, forward and merge, stamp and flow tag update. Tag compare of the records, which needs no context
      - Below the context banks
    * - SELECT
-     - 5
+     - 4
      - Field selects and the bit selects of every required hit (48 at four ways)
      - Below the candidate macros
    * - JUDGE
-     - 6
+     - 5
      - Bit reduction, stamp order check, fire vector
      - Below the candidate macros
    * - QUEUE
-     - 7
+     - 6
      - Packing of fired rules into words, queue write, or bypass of an empty queue into OUT
      - East
    * - OUT
-     - 7
-     - Two-entry output buffer, so that ``evt_ready`` loads only local registers
+     - 6
+     - Two-entry output buffer, so that ``evt_ready`` loads only local registers. The word transfers at edge 7 at the earliest
      - East edge
 
 Latency
 ~~~~~~~
 
-The SRAMs sample their pins at edge 2 and give read data 218 ps later, which READ captures at edge 3. The context is merged at edge 4, the bit selects load at 5 and the fire vector at 6. At edge 7 the first word of the hit is written into OUT directly when the queue is empty, so ``evt_valid`` is high with it from edge 7. That is the first event word's latency of 7 cycles.
+Latency is counted from the edge at which the hit transfers on the hit stream to the edge at which an event word transfers on the event stream, because the flow-action block's window closes on what it has taken, not on what it has been offered. The SRAMs sample their pins at edge 1 and give read data 218 ps later, which READ captures at edge 2. The context is merged at edge 3, the bit selects load at 4 and the fire vector at 5. At edge 6 the first word of the hit is written into OUT directly when the queue is empty, so ``evt_valid`` is high with it from edge 6, and it transfers at edge 7. That is the first event word's latency of 7 cycles.
 
-A bucket gives at most two words, because at most six ways fire at three rules a word. A chained bucket is read one cycle behind the hit's own bucket (see `Chain read`_) and gives at most two more. OUT presents one word a cycle, so in the worst case, with every record of a bucket and of its chained bucket firing and no other traffic, the words are presented at edges 7, 8, 9 and 10. The bound of 10 cycles is met with no cycle to spare. No stage may be added between MERGE and OUT, and a bucket is followed to one chained bucket at most. The chained bucket's own chain bits are ignored.
+A bucket gives at most two words, because at most six ways fire at three rules a word. A chained bucket is read one cycle behind the hit's own bucket (see `Chain read`_) and gives at most two more. OUT presents one word a cycle, so in the worst case, with every record of a bucket and of its chained bucket firing and no other traffic, the words are presented at edges 6, 7, 8 and 9 and transfer at edges 7, 8, 9 and 10. The bound of 10 cycles is met with no cycle to spare.
+
+The bound holds for a hit that finds the input buffer empty, which is always the case without contention. Behind a chained bucket or a cut-short packet in continuous traffic, one word stays in the input buffer, and each later hit enters HASH one edge after its transfer until the traffic pauses. Because HASH takes its word from the port, the decode, admission and hash of that word share the input budget (see `Timing budgets`_). No stage may be added between MERGE and OUT, and a bucket is followed to one chained bucket at most. The chained bucket's own chain bits are ignored.
 
 Hazards
 -------
@@ -107,10 +109,10 @@ Hazards
 Context forwarding
 ~~~~~~~~~~~~~~~~~~
 
-The context of a hit is read at ISSUE (edge 2) and merged at MERGE (edge 4), so up to two earlier hits of the same slot can be between its read and its merge. The write-back buffer is looked up by the hit's slot in the READ cycle and the result is registered at edge 3. MERGE then takes its source in this order:
+The context of a hit is read at ISSUE (edge 1) and merged at MERGE (edge 3), so up to two earlier hits of the same slot can be between its read and its merge. The write-back buffer is looked up by the hit's slot in the READ cycle and the result is registered at edge 2. MERGE then takes its source in this order:
 
 1. the MERGE register itself, when it holds the same slot (the hit accepted one cycle earlier);
-2. the merge result before that, held one more cycle, when it has the same slot (the hit accepted two cycles earlier, whose buffer write at edge 3 came too late for the lookup);
+2. the merge result before that, held one more cycle, when it has the same slot (the hit accepted two cycles earlier, whose buffer write at edge 2 came too late for the lookup);
 3. the write-back buffer entry found at READ;
 4. the SRAM data captured at READ.
 
@@ -129,7 +131,7 @@ A hit reserves one buffer entry at admission. A bank that is read at every ISSUE
 Chain read
 ~~~~~~~~~~
 
-A bucket chains when any of its valid records has chain valid set, and the lowest such way's chain bucket is used. Chain detection is made in the READ cycle from the SRAM outputs, and the chain read takes the next ISSUE slot (edge 3). For that cycle the HASH register and the input buffer hold, so the word behind the hit issues one edge later. This is the one-cycle cost of a chained bucket. The chained records follow the hit's own records through SELECT and JUDGE one cycle behind, against the same merged context, with no second context update.
+A bucket chains when any of its valid records has chain valid set, and the lowest such way's chain bucket is used. Chain detection is made in the READ cycle from the SRAM outputs, and the chain read takes the next ISSUE slot (edge 2). For that cycle the HASH register and the input buffer hold, so the word behind the hit issues one edge later. This is the one-cycle cost of a chained bucket. The chained records follow the hit's own records through SELECT and JUDGE one cycle behind, against the same merged context, with no second context update.
 
 Because the word behind the hit is held, a chain read always takes the ISSUE slot ahead of it. A chain read into a bucket that the next word rewrites therefore reads the old record.
 
@@ -138,12 +140,12 @@ Configuration ordering
 
 Every word of the hit stream carries its type, so packet framing never depends on a word count. A record write is a header and two data words. The write uses the candidate SRAM's ISSUE slot of the last data word, so a hit behind the packet reads the new record and a hit ahead of it reads the old one. A seed write is a one-word packet and changes the seed registers at its HASH edge, so the words behind it are hashed with the new row.
 
-Every packet is answered by one event, after its write, in stream order with the events of the hits ahead of it, because the answer travels in the packet's own pipeline slot. A word of another type that arrives before a record write's last data word ends the packet with a cause 4 error and no write. The error takes the pipeline slot, and the interrupting word is decoded on its own one cycle later. Error causes and the acknowledgement layout are in *Straubing-DRE interface*, section Errors.
+Every packet is answered by one event, after its write, in stream order with the events of the hits ahead of it, because the answer travels in the packet's own pipeline slot. A word of another type that arrives before a record write's last data word ends the packet with a cause 4 error and no write. The error takes a pipeline slot of its own while the interrupting word stays at the head of the input buffer, and the interrupting word is decoded on its own one cycle later. Error causes and the acknowledgement layout are in *Straubing-DRE interface*, section Errors.
 
 Admission and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-HASH admits a word only when the write-back buffer and the event queue have room for everything the words in flight can still produce. A hit reserves one buffer entry and four queue words (two for its bucket and two for a chained bucket). A configuration word that ends a packet, and any word in error, reserves one queue word. A hit's queue reservation is released when its words are written at QUEUE, at most 7 cycles after it was taken (edge 1 to edge 8 with a chained bucket).
+HASH admits a word only when the write-back buffer and the event queue have room for everything the words in flight can still produce. A hit reserves one buffer entry and four queue words (two for its bucket and two for a chained bucket). The last word of a packet, and any word in error, reserves one queue word. A cause 4 error is a slot of its own with its own one-word reservation, and the interrupting word is admitted behind it with the reservation of its own kind (four words for a hit). Every slot therefore produces at most the words that it reserved, so a packet cut short next to a full queue loses no event. A hit's queue reservation is released when its words are written at QUEUE, at most 7 cycles after it was taken (from its HASH edge to the seventh edge after it, with a chained bucket).
 
 At one hit a cycle, at most seven hits hold reservations, which is 7 x 4 = 28 words, and the output buffer holds two more, so at most 30 words are in flight between admission and the port. The queue has 32, so reservations alone never hold a hit while ``evt_ready`` stays high. Only words that pile up in the queue can, when the hits give more than one word a cycle. QUEUE can write two words in a cycle and OUT takes one, so sustained back-pressure on the event stream reaches ``hit_ready`` through admission and the input buffer, and no word is lost.
 
@@ -199,9 +201,13 @@ Clock gates are ``dre_clock_gate`` instances of the kit's ICG, used on the wide 
 Resets
 ~~~~~~
 
-``rst_n`` is asserted asynchronously and released through the two-stage synchronizer ``u_reset_sync``, whose output ``rst_n_sync`` falls with ``rst_n`` and rises two ``clk`` edges after it. Every core register resets synchronously from ``rst_n_sync``, because asap7's scan flip-flops have no asynchronous reset. Such a register would still take a word at the first edge of a reset, so ``hit_ready`` and ``evt_valid`` are gated by ``rst_n_sync`` directly, and no word transfers from the moment ``rst_n`` falls. That gating path has its own bound in the constraints.
+Both edges of ``rst_n`` reach the core through the reset synchronizer ``u_reset_sync``, which has three stages. ``rst_n`` clears the first stage asynchronously, and the second and third stages sample it on ``clk``, so their output ``rst_n_sync`` comes from a register. It falls just after the second or third rising edge after ``rst_n`` falls, and rises just after the third or fourth rising edge after ``rst_n`` rises. Every core register resets synchronously from ``rst_n_sync``, because asap7's scan flip-flops have no asynchronous reset. ``rst_n`` has no input delay, so it must not reach a data pin, where it would be an unconstrained endpoint. In ``func`` and ``mbist`` it reaches only the asynchronous clear of the first stage. In ``shift``, ``test_mode`` selects ``rst_n`` itself as ``rst_n_sync``, so that scan patterns control the reset.
 
-The specified minimum of ``rst_n`` is 4 ``clk`` cycles. Every core register must be at its reset value by the third rising edge after ``rst_n`` falls, which leaves one edge of the four to spare. The first edge can come too soon after the fall to count, and a register behind a clock gate resets only once the reset has opened its gate.
+``hit_ready`` and ``evt_valid`` are gated by ``rst_n_sync``. They fall just after the edge at which ``rst_n_sync`` falls, one edge before the core registers reset, so no word transfers at the edge that clears the buffers behind the ports, and the input and output buffers reset with the rest of the core. The gating is an ordinary ``clk`` path, timed within the port budgets below. A reset that reached these ports asynchronously would change them at any point of the cycle, including the neighbours' sampling edge, and no maximum-delay bound can prevent that, because ``rst_n`` has no fixed phase to ``clk``.
+
+For two or three edges after ``rst_n`` falls, until ``rst_n_sync`` falls, the block runs as usual. Words still transfer on both streams, and the hit words taken are lost at the core reset with everything else in flight. *Straubing-DRE interface*, section Core reset, gives the edges.
+
+The specified minimum of ``rst_n`` is 5 ``clk`` cycles. The first edge after the fall can come too soon for the second stage to count, the second and third stages take two edges, and every core register is at its reset value by the fourth rising edge after the fall. The fifth edge is spare, so the core is in reset before ``rst_n`` rises. Registers behind clock gates need no extra edge, because ``rst_n_sync`` opens their gates from a register, in time for the same edge as the other registers.
 
 ``trst_n`` resets the TAP and the ``tck`` side of ``u_done_sync`` asynchronously, and must be low for at least one ``tck`` cycle. The memory BIST done and fail flags are cleared by neither reset, only by the next start, so that a core reset during a status read cannot change the result. What each reset does alone is given in *Straubing-DRE interface*, sections Core reset and Test access port.
 
@@ -475,13 +481,13 @@ The core clock is timed at the slow corner (SS, 0.63 V, 100 C) at 909 ps, and ho
      - Inside
    * - ``hit_valid``, ``hit_data`` to IN
      - 365 ps
-     - 909 - 365 - 27 = 517 ps for the pin's wire, buffers and the IN register's setup at the west edge
+     - 909 - 365 - 27 = 517 ps for the pin's wire and buffers, then the head select, type decode, admission and the H3 functions into the HASH registers, the seed row clock gates and the queue reservation count. HASH is placed at the west edge for this reason
    * - ``hit_ready``
      - 410 ps
-     - 909 - 410 - 27 = 472 ps from its register, through the reset gating, to the west pin
+     - 909 - 410 - 27 = 472 ps from its register and from ``rst_n_sync``, through the reset gating, to the west pin
    * - ``evt_valid``, ``evt_data``
      - 455 ps
-     - 909 - 455 - 27 = 427 ps from the OUT register at the east edge
+     - 909 - 455 - 27 = 427 ps from the OUT register at the east edge, and from ``rst_n_sync`` through the gating of ``evt_valid``
    * - ``evt_ready``
      - 410 ps
      - 472 ps, to the output buffer's registers only

@@ -2,7 +2,7 @@
 
 module dre_input (
   input  logic        clk,
-  input  logic        buffer_rst_n,
+  input  logic        rst_n_sync,
   input  logic        hold,
 
   input  logic        hit_valid,
@@ -23,7 +23,6 @@ module dre_input (
   logic              awake;
 
   assign arrive = hit_valid && hit_ready_q;
-  assign head_valid = count != 2'd0;
 
   always_comb begin
     count_next = count;
@@ -36,7 +35,7 @@ module dre_input (
 
   // Keep ready low after a core reset until the initial sweep has ended
   always_ff @(posedge clk) begin
-    if (!buffer_rst_n) begin
+    if (!rst_n_sync) begin
       count <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
@@ -54,8 +53,8 @@ module dre_input (
   // Store arriving words in turn
   // The words stay in place and the head is selected by pointer, so the late
   // take signal reaches only the pointers and the count. The free entry at
-  // the write pointer samples hit_data in every cycle, so hit_valid reaches
-  // only the pointer, the count and the ready register.
+  // the write pointer samples hit_data in every cycle, so the buffer itself
+  // needs no enable from hit_valid.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
       if (count != 2'd2 && write_pointer == 1'(entry)) begin
@@ -64,6 +63,11 @@ module dre_input (
     end
   end
 
-  assign head_word = buffer_word[read_pointer];
+  // Present an arriving word at the head when the buffer is empty
+  // HASH can then take the word at its own transfer edge. An arriving word
+  // that is not taken is still stored at the write pointer, and a word that
+  // is taken at once moves both pointers, so the count does not change.
+  assign head_valid = count != 2'd0 || arrive;
+  assign head_word = count == 2'd0 ? hit_data : buffer_word[read_pointer];
 
 endmodule
