@@ -481,7 +481,7 @@ The core clock is timed at the slow corner (SS, 0.63 V, 100 C) at 909 ps, and ho
      - Inside
    * - ``hit_valid``, ``hit_data`` to IN
      - 365 ps
-     - 909 - 365 - 27 = 517 ps for the pin's wire and buffers, then the head select, type decode, admission and the H3 functions into the HASH registers, the seed row clock gates and the queue reservation count. HASH is placed at the west edge for this reason
+     - 909 - 365 - 27 = 517 ps for the pin's wire and buffers, then the head select, type decode, admission and the H3 functions into the HASH registers, the seed row enables and the queue reservation count. HASH is placed at the west edge for this reason
    * - ``hit_ready``
      - 410 ps
      - 909 - 410 - 27 = 472 ps from its register and from ``rst_n_sync``, through the reset gating, to the west pin

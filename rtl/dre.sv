@@ -131,7 +131,6 @@ module dre
   dre_hash u_hash (
     .clk           (clk),
     .rst_n_sync    (rst_n_sync),
-    .scan_en       (scan_en),
     .seed_write    (seed_write),
     .seed_function (seed_function),
     .seed_row      (seed_row),

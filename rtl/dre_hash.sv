@@ -3,7 +3,6 @@
 module dre_hash (
   input  logic        clk,
   input  logic        rst_n_sync,
-  input  logic        scan_en,
 
   input  logic        seed_write,
   input  logic [1:0]  seed_function,
@@ -18,28 +17,20 @@ module dre_hash (
 
   logic [239:0]          position_seed;
   logic [18:0][7:0]      bucket_seed;
-  logic [2:0][15:0]      position_clk;
-  logic [18:0]           bucket_clk;
   logic [18:0]           key;
 
   // Position seed rows
-  // Each row has its own clock gate, which also opens during reset so that
-  // the synchronous clear reaches every row.
+  // The rows hold their value through an enable instead of a clock gate. A
+  // seed write can start at the hit port, and a gate's early clock left its
+  // enable too little of the cycle.
   for (genvar function_index = 0; function_index < 3; function_index++) begin : gen_position
     for (genvar row = 0; row < 16; row++) begin : gen_row
-      dre_clock_gate u_row_gate (
-        .clk         (clk),
-        .enable      (!rst_n_sync || (seed_write && seed_function == 2'(function_index) && seed_row == 5'(row))),
-        .test_enable (scan_en),
-        .gated_clk   (position_clk[function_index][row])
-      );
-
       logic [4:0] seed_q;
 
-      always_ff @(posedge position_clk[function_index][row]) begin
+      always_ff @(posedge clk) begin
         if (!rst_n_sync) begin
           seed_q <= '0;
-        end else begin
+        end else if (seed_write && seed_function == 2'(function_index) && seed_row == 5'(row)) begin
           seed_q <= seed_value[4:0];
         end
       end
@@ -50,19 +41,12 @@ module dre_hash (
 
   // Bucket seed rows
   for (genvar row = 0; row < 19; row++) begin : gen_bucket_row
-    dre_clock_gate u_row_gate (
-      .clk         (clk),
-      .enable      (!rst_n_sync || (seed_write && seed_function == 2'd3 && seed_row == 5'(row))),
-      .test_enable (scan_en),
-      .gated_clk   (bucket_clk[row])
-    );
-
     logic [7:0] seed_q;
 
-    always_ff @(posedge bucket_clk[row]) begin
+    always_ff @(posedge clk) begin
       if (!rst_n_sync) begin
         seed_q <= '0;
-      end else begin
+      end else if (seed_write && seed_function == 2'd3 && seed_row == 5'(row)) begin
         seed_q <= seed_value;
       end
     end
