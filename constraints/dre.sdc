@@ -53,16 +53,12 @@ set_input_delay {*}$test_clock -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$test_clock -max 8000 [get_ports {tdo tdo_en}]
 set_output_delay {*}$test_clock -min 0 [get_ports {tdo tdo_en}]
 
-# Bound the core reset to two clk cycles. It is held for at least four, so every
-# register still sees it asserted at two edges. Its release is timed from the
-# synchronizer's clocked stage, so hold is not checked from the port.
+# Bound the core reset to two clk cycles. In func and mbist it reaches only
+# the clear of the synchronizer's first stage, whose release the two clocked
+# stages retime, so hold is not checked from the port. In shift, test_mode
+# bypasses the stages and the reset reaches the core registers directly.
 set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# Bound the reset's path to hit_ready and evt_valid to one clk cycle, port delay
-# included, so that neither stream can transfer at the first edge a cycle after
-# rst_n falls.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {hit_ready evt_valid}]
 
 # Bound the TAP reset to half a tck cycle, because tdo and tdo_en are held by
 # falling-edge registers.

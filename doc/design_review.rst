@@ -79,3 +79,8 @@ The last column names the bench run (by its plusargs) or the flow or sign-off ch
      - Minor
      - The cause 4 error takes its own slot and one-word reservation while the ending word waits at the head of the input buffer, which is then admitted with its own reservation. The interface gives the event order of a cut-short packet.
      - Directed test of review case 3: a header followed by a type 3 word, and a header followed by a hit, each behind 31 queued words with ``evt_ready`` low, with every event delivered in order.
+   * - DR14
+     - Memory BIST starts after traffic, with non-zero data in row 0. The engine raises the select with its first write of zeros, and the select fans out to about 1,600 multiplexer bits over the 290 um macro row. ``func`` held the select at 0 and ``mbist`` at 1 by case analysis, so only ``shift`` timed its switching, at 10 ns. A select that arrived late would lose that write, and the next read would fail a good macro. The return to functional access, which also follows the sweep after every core reset, was equally untimed.
+     - Serious
+     - ``func`` leaves the select free, so both switching directions and every path through the SRAM multiplexers are timed at 909 ps. ``mbist`` still holds it at 1.
+     - The ``func`` constraints and sign-off's slack check in ``func`` at both corners.

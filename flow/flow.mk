@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 DRE_BUILD ?= build/dre
 FLOW_THREADS ?= 8
 FLOW_MODES := func shift mbist
-OPENROAD_RUN = BUILD_DIR=$(DRE_BUILD) QT_QPA_PLATFORM=offscreen \
+OPENROAD_RUN = BUILD_DIR=$(DRE_BUILD) FLOW_THREADS=$(FLOW_THREADS) QT_QPA_PLATFORM=offscreen \
   openroad -threads $(FLOW_THREADS) -exit -no_init -no_splash
 DRE_SYNTH = $(DRE_BUILD)/synth
 DRE_REPORTS = $(DRE_BUILD)/reports
@@ -15,13 +15,14 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan pdn place place-timing cts cts-timing route route-timing finish finish-timing flow-inputs
+.PHONY: synth floorplan pdn place place-timing cts cts-timing global global-timing route route-timing finish finish-timing flow-inputs
 
 synth: $(DRE_BUILD)/1_synth.v
 floorplan: $(DRE_BUILD)/2_floorplan.odb
 pdn: $(DRE_BUILD)/3_pdn.odb
 place: $(DRE_BUILD)/4_place.odb place-timing
 cts: $(DRE_BUILD)/5_cts.odb cts-timing
+global: $(DRE_BUILD)/6_1_global.odb global-timing
 route: $(DRE_BUILD)/6_route.odb route-timing
 finish: $(DRE_BUILD)/6_final.gds finish-timing
 
@@ -40,7 +41,8 @@ $(eval $(call content_stamp,floorplan,$(DRE_BUILD)/1_synth.v flow/floorplan.tcl 
 $(eval $(call content_stamp,pdn,$(DRE_BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),$(DRE_BUILD)/2_floorplan.odb))
 $(eval $(call content_stamp,place,$(DRE_BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON),$(DRE_BUILD)/3_pdn.odb))
 $(eval $(call content_stamp,cts,$(DRE_BUILD)/4_place.odb flow/cts.tcl $(FLOW_COMMON),$(DRE_BUILD)/4_place.odb))
-$(eval $(call content_stamp,route,$(DRE_BUILD)/5_cts.odb flow/route.tcl $(FLOW_COMMON),$(DRE_BUILD)/5_cts.odb))
+$(eval $(call content_stamp,global,$(DRE_BUILD)/5_cts.odb flow/global_route.tcl $(FLOW_COMMON),$(DRE_BUILD)/5_cts.odb))
+$(eval $(call content_stamp,route,$(DRE_BUILD)/6_1_global.odb flow/route.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_1_global.odb))
 $(eval $(call content_stamp,finish,$(DRE_BUILD)/6_route.odb flow/finish.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_route.odb))
 
 # Synthesize with ORFS, keeping its work under the build folder
@@ -67,6 +69,10 @@ $(DRE_BUILD)/4_place.odb: $(DRE_STAMPS)/place
 $(DRE_BUILD)/5_cts.odb: $(DRE_STAMPS)/cts
 	mkdir -p $(DRE_LOGS)
 	$(OPENROAD_RUN) -log $(DRE_LOGS)/5_cts.log flow/cts.tcl
+
+$(DRE_BUILD)/6_1_global.odb: $(DRE_STAMPS)/global
+	mkdir -p $(DRE_LOGS)
+	$(OPENROAD_RUN) -log $(DRE_LOGS)/6_1_global.log flow/global_route.tcl
 
 $(DRE_BUILD)/6_route.odb: $(DRE_STAMPS)/route
 	mkdir -p $(DRE_LOGS)
@@ -108,5 +114,6 @@ endef
 
 $(eval $(call mode_timing,place,4_place))
 $(eval $(call mode_timing,cts,5_cts))
+$(eval $(call mode_timing,global,6_1_global))
 $(eval $(call mode_timing,route,6_route))
 $(eval $(call mode_timing,finish,6_final))

@@ -18,6 +18,9 @@ if {[info exists ::env(FLOW_HOME)]} {
 
 # Threads
 set flow_threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set flow_threads $::env(FLOW_THREADS)
+}
 if {[info commands set_thread_count] ne ""} {
   set_thread_count $flow_threads
 }

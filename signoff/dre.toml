@@ -51,12 +51,12 @@ scheme = "qualified"
 from = ["u_mbist.fail*"]
 reason = "the flags are final and held before done rises, and the TAP copies them only on the synchronized rising edge of done"
 
-# Core reset, released through u_reset_sync in functional operation
+# Core reset, retimed by u_reset_sync in functional operation
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously and released through the two-stage reset synchronizer"
+reason = "cleared asynchronously in the first stage of u_reset_sync only; both edges reach the core through two clocked stages"
 
 # Core reset in scan modes
 [[crossing]]
