@@ -3,8 +3,10 @@
 package dre_bench_pkg;
   import dre_model_pkg::*;
 
-  // Edge after a lone hit's transfer at which its first event word is presented
-  localparam int FIRST_WORD_EDGE = 7;
+  // Edge after a lone hit's transfer at which its first event word is presented, and
+  // the last edge at which any of its words may transfer
+  localparam int FIRST_WORD_EDGE = 6;
+  localparam int LATENCY_LIMIT = 10;
 
   // Progress and errors
   class dre_report;
@@ -447,6 +449,7 @@ package dre_bench_pkg;
     int expected_words [$];
     longint first_present [int];
     longint last_present [int];
+    longint last_transfer [int];
     present_t present_log [$];
     bit log_presents;
     bit debug;
@@ -514,6 +517,7 @@ package dre_bench_pkg;
                                             event_text(word), present_edge));
       if (!first_present.exists(head.source)) first_present[head.source] = present_edge;
       last_present[head.source] = present_edge;
+      last_transfer[head.source] = transfer_edge;
       if (log_presents) begin
         present_t entry;
         entry.source = head.source;
@@ -570,20 +574,27 @@ package dre_bench_pkg;
                        event_text(expected[0].word), expected[0].source, accept_edge[expected[0].source]);
     endfunction
 
-    // Rules-fired words of a hit sent alone: the first at first_latency, the rest right behind it
+    // Rules-fired words of a hit sent alone with evt_ready high: the first presented at
+    // first_latency, the rest right behind it, each taken at the edge after it appears
     function void check_lone_hit(int source, string label, int first_latency = FIRST_WORD_EDGE);
       int total;
       longint latency;
+      longint transfer;
       total = 0;
       foreach (present_log[i]) begin
         if (present_log[i].source == source && present_log[i].word[63:62] == EVENT_FIRED) begin
           latency = present_log[i].edge_number - accept_edge[source];
-          if (latency > 10) begin
-            dre_report::fail($sformatf("%s: event word %0d presented %0d cycles after its hit", label, total, latency));
+          transfer = present_log[i].transfer_edge - accept_edge[source];
+          if (transfer > LATENCY_LIMIT) begin
+            dre_report::fail($sformatf("%s: event word %0d transferred %0d cycles after its hit", label, total, transfer));
           end
           if (latency != first_latency + total) begin
             dre_report::fail($sformatf("%s: event word %0d presented at cycle %0d, expected %0d", label, total,
                                        latency, first_latency + total));
+          end
+          if (transfer != latency + 1) begin
+            dre_report::fail($sformatf("%s: event word %0d presented at cycle %0d but transferred at %0d", label,
+                                       total, latency, transfer));
           end
           total++;
         end

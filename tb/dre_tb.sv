@@ -13,12 +13,15 @@ module dre_tb;
   localparam bit [15:0] STATUS_PASS = 16'h0001;
   localparam bit [15:0] STATUS_FAULT_W2 = 16'h1003;
 
-  // Core reset timing from the interface. A transfer is still taken at the first
-  // RESET_GATE_EDGES edges after the fall of rst_n, and at none from then until
-  // RESET_RELEASE_EDGES edges after its rise.
-  localparam int RESET_MIN_CYCLES = 4;
-  localparam int RESET_GATE_EDGES = 1;
-  localparam int RESET_RELEASE_EDGES = 2;
+  // Core reset timing. The synchronizer catches a fall of rst_n at edge S, transfers
+  // are still taken up to edge S + 1, and the core resets at edge S + 2. S is 1 here,
+  // because zero-delay simulation has no window in which the first edge comes too
+  // soon to count. The ports stay low for at least RESET_RELEASE_EDGES edges after
+  // rst_n rises.
+  localparam int RESET_MIN_CYCLES = 5;
+  localparam int RESET_CATCH_EDGE = 1;
+  localparam int RESET_GATE_EDGES = RESET_CATCH_EDGE + 1;
+  localparam int RESET_RELEASE_EDGES = 4;
 
   // Ports
   logic clk = 1'b0;
@@ -126,8 +129,9 @@ module dre_tb;
   int reset_count = 0;
   bit reset_flush_pending = 1'b0;
   int reset_edges = 0;
+  int gate_edge_hits = 0;
+  int gate_edge_events = 0;
   int release_edges = 1000;
-  bit strict_hold = 1'b0;
 
   // Port outputs between clk edges
   bit watch_ports = 1'b0;
@@ -214,6 +218,7 @@ module dre_tb;
         if (evt_ready) begin
           sb.check(evt_data, event_present_edge, cycle);
           event_holding = 1'b0;
+          if (!rst_n && reset_edges == RESET_GATE_EDGES) gate_edge_events++;
         end
       end else begin
         if (event_holding && !reset_flush_pending) begin
@@ -227,6 +232,7 @@ module dre_tb;
         if (hit_data !== offer_word) fail("bench drove a word other than the one offered");
         sb.accept(hit_data, cycle, $realtime);
         offer_busy = 1'b0;
+        if (!rst_n && reset_edges == RESET_GATE_EDGES) gate_edge_hits++;
         last_activity = cycle;
       end
       if (rst_n && hit_valid && !hit_ready) begin
@@ -290,6 +296,7 @@ module dre_tb;
     release_edges = 0;
     if (monitor_on) begin
       release_edge = cycle;
+      last_ready_rise = -1;
       awaiting_ready = 1'b1;
     end
   end
@@ -577,9 +584,14 @@ module dre_tb;
         if (sb.accept_edge[s] < streak_start) early++;
       end
       if (early > 2) fail($sformatf("%s: %0d words accepted after the run started", label, early));
+
       // hit_ready stays low from the reset to the end of a restarted run
-      if (restarted && strict_hold && early > 0) begin
+      if (restarted && early > 0) begin
         fail($sformatf("%s: %0d words accepted between the reset sweep and the restarted run", label, early));
+      end
+      if (restarted && release_edge + last_ready_rise < longest_low_end) begin
+        fail($sformatf("%s: hit_ready rose %0d cycles after rst_n, before the restarted run ended %0d cycles after it",
+                       label, last_ready_rise, longest_low_end - release_edge));
       end
       // hit_ready stays high through the drain and the run until the input buffer is full
       if (!restarted && early < 2) fail($sformatf("%s: hit_ready fell with %0d words in the input buffer", label, early));
@@ -672,8 +684,8 @@ module dre_tb;
     worst = 0;
     for (int s = first; s <= last; s++) begin
       if (sb.expected_words[s] != 1) fail($sformatf("workload hit %0d fires %0d words, not one rule", s, sb.expected_words[s]));
-      if (sb.last_present.exists(s)) begin
-        latency = sb.last_present[s] - sb.accept_edge[s];
+      if (sb.last_transfer.exists(s)) begin
+        latency = sb.last_transfer[s] - sb.accept_edge[s];
         if (latency > worst) worst = latency;
       end
     end
@@ -683,7 +695,7 @@ module dre_tb;
     $display("FIGURE peak_start_ns %0.3f", offer_time[first]);
     $display("FIGURE peak_end_ns %0.3f", sb.accept_time[last]);
     if (cycles != longint'(hits_total)) fail($sformatf("hit rate %0.2f%%, not 100%%", rate));
-    if (worst > 10) fail($sformatf("latency %0d cycles, above 10", worst));
+    if (worst > LATENCY_LIMIT) fail($sformatf("latency %0d cycles, above %0d", worst, LATENCY_LIMIT));
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -963,7 +975,7 @@ module dre_tb;
     end
     wait_quiet();
 
-    note("lone hits: first word at cycle 7, every word within 10");
+    note("lone hits: first word presented at edge 6, every word transferred by edge 10");
     foreach (lone[i]) begin
       source = stim.next_id();
       stim.send(stim.tag_hit(lone[i], stim.draw(0, SLOTS - 1)));
@@ -978,7 +990,7 @@ module dre_tb;
       sb.check_lone_hit(source, "bucket and chained bucket all firing");
     end
 
-    note("lone hits whose own bucket fires nothing: first word at cycle 8");
+    note("lone hits whose own bucket fires nothing: first word presented at edge 7");
     for (int i = 0; i < 4; i++) begin
       source = stim.next_id();
       stim.send(stim.tag_hit(chain_only, stim.draw(0, SLOTS - 1), i == 2));
@@ -1025,6 +1037,8 @@ module dre_tb;
     end
     wait_quiet();
     sb.log_presents = 1'b0;
+
+    chain_transfer();
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1244,13 +1258,24 @@ module dre_tb;
 
   //--------------------------------------------------------------------------------------------
   // Core reset
-  task automatic reset_at(real phase, int length_cycles);
-    #(phase * period_ns - 0.001);
+  // Hold rst_n low for the given length. Traffic goes on up to the last edge that
+  // still takes transfers, and then a reserved word is queued, so that it waits
+  // through the reset and transfers in the first cycle that hit_ready is high.
+  task automatic hold_core_reset(int length_cycles);
+    realtime fall;
+    fall = $realtime;
     rst_n = 1'b0;
+    step();
+    while (reset_edges < RESET_GATE_EDGES) step();
     flush_offers();
     stim.send(stim.reserved_word());
-    #(length_cycles * period_ns);
+    #(fall + length_cycles * period_ns - $realtime);
     rst_n = 1'b1;
+  endtask
+
+  task automatic reset_at(real phase, int length_cycles);
+    #(phase * period_ns - 0.001);
+    hold_core_reset(length_cycles);
   endtask
 
   task automatic test_reset();
@@ -1300,6 +1325,8 @@ module dre_tb;
       setup_probe();
       probe_slots(old_slots, 1);
     end
+
+    reset_phase();
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1543,6 +1570,7 @@ module dre_tb;
 
     note("core reset in the middle of a run: the run starts again");
     tap_ir(IR_MBIST_RUN);
+    bist_expected = 1'b1;
     step(1000);
     pulse_reset(RESET_CORE, 0.0);
     step(40);
@@ -1733,7 +1761,7 @@ module dre_tb;
     end
   endfunction
 
-  task automatic test_chain_transfer();
+  task automatic chain_transfer();
     int tags [WAYS + 1][WAYS + 2];
     int source;
     int words;
@@ -1785,7 +1813,7 @@ module dre_tb;
             latency = sb.present_log[i].transfer_edge - sb.accept_edge[source];
             edges = {edges, $sformatf(" %0d", latency)};
             if (latency > worst) worst = latency;
-            if (latency > 10) begin
+            if (latency > LATENCY_LIMIT) begin
               late++;
               fail($sformatf("own bucket firing %0d, %s: word %0d of %0d transferred %0d cycles after its hit",
                              own, (chained <= WAYS) ? $sformatf("chained bucket firing %0d", chained) : "no chain",
@@ -1795,6 +1823,8 @@ module dre_tb;
           end
           if (words != want) fail($sformatf("own bucket firing %0d, chained %0d: %0d words transferred, not %0d",
                                             own, chained, words, want));
+          sb.check_lone_hit(source, $sformatf("own bucket firing %0d, chained %0d", own, chained),
+                            (own > 0) ? FIRST_WORD_EDGE : FIRST_WORD_EDGE + 1);
           if (round == 0) begin
             note($sformatf("own bucket firing %0d, %s: transfers at edges%s", own,
                            (chained <= WAYS) ? $sformatf("chained bucket firing %0d", chained) : "no chain", edges));
@@ -1803,7 +1833,7 @@ module dre_tb;
         end
       end
     end
-    note($sformatf("latest word transfer %0d cycles after its hit, %0d words beyond 10", worst, late));
+    note($sformatf("latest word transfer %0d cycles after its hit, %0d words beyond %0d", worst, late, LATENCY_LIMIT));
     sb.log_presents = 1'b0;
   endtask
 
@@ -1813,19 +1843,23 @@ module dre_tb;
   // sample them in the middle of a change. The reset is held for the minimum length,
   // and the first word behind it waits so that it transfers in the first cycle that
   // hit_ready is high.
-  task automatic test_reset_phase();
+  task automatic reset_phase();
     real offsets [$];
     real offset;
     string state;
     int slots [$];
     bit both_high;
     longint start;
+    int hits_before;
+    int events_before;
 
     for (int i = 0; i < 10; i++) offsets.push_back((0.05 + 0.1 * i) * period_ns);
     offsets.push_back(period_ns - 0.5);
 
     setup_probe();
     for (int i = 0; i < 16; i++) slots.push_back(64 * i + stim.draw(0, 63));
+    hits_before = gate_edge_hits;
+    events_before = gate_edge_events;
     watch_ports = 1'b1;
     for (int round = 0; round < 2 * offsets.size(); round++) begin
       offset = offsets[round / 2];
@@ -1848,18 +1882,22 @@ module dre_tb;
       if (!both_high) fail("no cycle with the outputs high to place the reset in");
 
       #(offset - 0.001);
-      rst_n = 1'b0;
-      flush_offers();
-      stim.send(stim.reserved_word());
+      hold_core_reset(RESET_MIN_CYCLES);
       stim.send(stim.probe_hit(slots[0], 100));
-      #(RESET_MIN_CYCLES * period_ns);
-      rst_n = 1'b1;
       wait_ready();
       ready_mode = 0;
       check_fresh($sformatf("after a reset %0.3f ns after an edge", offset));
       setup_probe();
     end
     watch_ports = 1'b0;
+
+    // The block must still run as usual at the last edge before the gating
+    note($sformatf("%0d hit words and %0d event words transferred at edge %0d after the fall", gate_edge_hits - hits_before,
+                   gate_edge_events - events_before, RESET_GATE_EDGES));
+    if (gate_edge_hits == hits_before) fail($sformatf("no hit word transferred at edge %0d of any reset", RESET_GATE_EDGES));
+    if (gate_edge_events == events_before) begin
+      fail($sformatf("no event word transferred at edge %0d of any reset", RESET_GATE_EDGES));
+    end
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1978,13 +2016,7 @@ module dre_tb;
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
       "random": test_random();
-      "chain_transfer": test_chain_transfer();
-      "reset_phase": test_reset_phase();
       "queue_cut": test_queue_cut();
-      "mbist_strict": begin
-        strict_hold = 1'b1;
-        test_mbist();
-      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
