@@ -26,11 +26,7 @@ runs=(
 )
 
 # Runs that show an open case of the design, each under its row in signoff/pending
-open_runs=(
-  "chain_transfer_bound +test=chain_transfer +seed=13"
-  "reset_output_phase +test=reset_phase +seed=14"
-  "mbist_restart_hit_ready +test=mbist_strict +seed=8"
-)
+open_runs=()
 declare -A open_key=()
 for entry in "${open_runs[@]}"; do
   runs+=("${entry#* }")
