@@ -7,7 +7,7 @@ module xcheck_tb;
   localparam int CLK_LOW_PS = 455;
   localparam int CLK_HIGH_PS = 454;
   localparam int TCK_HALF_PS = 10_000;
-  localparam int RESET_CYCLES = 4;
+  localparam int RESET_CYCLES = 5;
   localparam int READY_LIMIT = 270;
   localparam int TAIL_CYCLES = 300;
   localparam logic [31:0] IDCODE = 32'h1D7E_006F;
@@ -70,6 +70,7 @@ module xcheck_tb;
 
   // Output checks
   bit          checking = 1'b0;
+  bit          tap_checking = 1'b0;
   int          errors = 0;
   int          edges_checked = 0;
   int          shift_edges = 0;
@@ -86,11 +87,11 @@ module xcheck_tb;
   // Sample 100 ps after each clk edge, once the zero-delay netlist has settled
   always @(clk) begin
     #100;
+    if (tap_checking && $isunknown(tdo_en)) fail("tdo_en is unknown");
     if (checking) begin
       edges_checked++;
       if ($isunknown(hit_ready)) fail("hit_ready is unknown");
       if ($isunknown(evt_valid)) fail("evt_valid is unknown");
-      if ($isunknown(tdo_en)) fail("tdo_en is unknown");
       if (tdo_en === 1'b1) begin
         shift_edges++;
         if ($isunknown(tdo)) fail("tdo is unknown while tdo_en is high");
@@ -186,11 +187,19 @@ module xcheck_tb;
     $display("xcheck: rst_n low for %0d clk cycles, trst_n low for one tck cycle", RESET_CYCLES);
     rst_n = 1'b0;
     trst_n = 1'b0;
-    #1 checking = 1'b1;
+    #1 tap_checking = 1'b1;
     fork
       begin
         repeat (RESET_CYCLES) @(negedge clk);
         rst_n = 1'b1;
+      end
+
+      // Check from the second rising edge with rst_n low, because the stream
+      // ports are gated from a register that clk must load first
+      begin
+        repeat (2) @(posedge clk);
+        $display("xcheck: checking from the second rising edge of clk in reset");
+        checking = 1'b1;
       end
       begin
         #(2 * TCK_HALF_PS - 1);
@@ -230,6 +239,7 @@ module xcheck_tb;
       end
     join
     checking = 1'b0;
+    tap_checking = 1'b0;
 
     // Judge the events and the TAP read
     $display("xcheck: %0d clk edges checked, %0d with tdo_en high, %0d events", edges_checked, shift_edges,
