@@ -63,22 +63,22 @@ The last column names the bench run (by its plusargs) or the flow or sign-off ch
      - A lone hit whose four records all fired gave four events in one cycle at QUEUE (edge 7), presented at edges 8, 9, 10 and 11. The last missed the 10-cycle bound with no other traffic, and a chained bucket's events came later still. The flow-action block holds a packet for a fixed window, so a late event loses its action.
      - Serious
      - An empty queue is bypassed into OUT, so the first word is presented at edge 7. Three rule IDs share a word, so a bucket and its chained bucket need four words at most, presented at edges 7 to 10. No stage may be added between MERGE and OUT.
-     - ``+test=chain``: a bucket and its chained bucket whose every record fires give words at edges 7, 8, 9 and 10, and every word is asserted within 10 cycles. These are presentation edges, which DR11 moves to 6 to 9.
+     - ``+test=chain``, which now counts transfer edges as DR11 requires.
    * - DR11
      - Four ways, idle block, ``evt_ready`` high. A hit transfers at edge 0, and every record of its bucket and of its chained bucket fires, which gives four words. The first word was loaded into OUT at edge 7, so the flow-action block could take it only at edge 8, and the last word transferred at edge 11. The plan counted the hit at its transfer but each event at its presentation, and the chain run checked the same presentation edges, so both showed 7 to 10.
      - Serious
      - Latency is counted from transfer to transfer. HASH takes a word straight from the port when the input buffer is empty, so the words are presented at edges 6 to 9 and transfer at edges 7 to 10. The decode, admission and hash of that word share the 517 ps input budget.
-     - Directed test of review case 1, which must show the four words transferred at edges 7 to 10.
+     - ``+test=chain``: every count of firing records (0 to 4) in a hit's own bucket is crossed with 0 to 4 in its chained bucket, and every word must be presented at its exact edge and transfer within 10 cycles of the hit's transfer. The fully firing case transfers at edges 7 to 10.
    * - DR12
      - ``rst_n`` falls in mid-traffic about 500 ps before a ``clk`` edge. The reset synchronizer's stages were cleared asynchronously, so ``hit_ready`` and ``evt_valid`` fell about 100 ps later. With 410 ps outside the block, the change reached the neighbours' registers at their sampling edge, where some could see the handshake high and others low. No maximum-delay bound can prevent this, because ``rst_n`` has no fixed phase to ``clk``.
      - Serious
      - Both edges of ``rst_n`` are synchronized. ``rst_n`` clears only the first of three stages, and the two clocked stages behind it give ``rst_n_sync``. The ports are gated from the registered ``rst_n_sync``, an ordinary ``clk`` path, and fall one edge before the core resets. The minimum length of ``rst_n`` is 5 cycles, and ``test_mode`` still bypasses the synchronizer.
-     - Directed test of review case 2, which must show both ports changing only at ``clk`` edges for ``rst_n`` at any phase, and no transfer at or after the core reset edge. Sign-off's timing covers the gating paths and its crossing check the synchronizer.
+     - ``+test=reset``: ``rst_n`` falls in mid-traffic at 11 phases of the cycle, and both ports are watched for any change between ``clk`` edges, for a transfer at edge 2, and for no transfer from edge 3 of the reset. Sign-off's timing covers the gating paths and its crossing check the synchronizer. ``+test=mbist`` holds a restarted BIST run to no words taken before it ends.
    * - DR13
      - ``evt_ready`` is low, the event queue holds 31 of 32 words and nothing is in flight. A record-write header is accepted, then a word of type 3. The plan had a word that ends a packet reserve one queue word, although it gives a cause 4 error and then its own cause 1 error, and a hit that ends a packet could give five words against a reservation of four. The RTL already gave the cause 4 error a slot of its own, so the fault was in the plan.
      - Minor
      - The cause 4 error takes its own slot and one-word reservation while the ending word waits at the head of the input buffer, which is then admitted with its own reservation. The interface gives the event order of a cut-short packet.
-     - Directed test of review case 3: a header followed by a type 3 word, and a header followed by a hit, each behind 31 queued words with ``evt_ready`` low, with every event delivered in order.
+     - ``+test=queue_cut``: with ``evt_ready`` low, the queue is filled to every level from 26 to 36 words, and a record write is then cut after one or two words by a reserved word, a hit giving five words, an unknown opcode, a field 7 hit, a seed write and a new header. Every event must arrive in order once ``evt_ready`` rises.
    * - DR14
      - Memory BIST starts after traffic, with non-zero data in row 0. The engine raises the select with its first write of zeros, and the select fans out to about 1,600 multiplexer bits over the 290 um macro row. ``func`` held the select at 0 and ``mbist`` at 1 by case analysis, so only ``shift`` timed its switching, at 10 ns. A select that arrived late would lose that write, and the next read would fail a good macro. The return to functional access, which also follows the sweep after every core reset, was equally untimed.
      - Serious

@@ -196,7 +196,7 @@ Clocks, resets and modes
 
 The two clocks meet only in three places: the BIST start level from the TAP into ``clk`` (``u_start_sync``), the done level from the engine into ``tck`` (``u_done_sync``), and the fail flags, which the TAP copies when its synchronized done rises and which do not change while done is high. Each synchronizer is two flip-flops with nothing between them, and the constraints give every crossing a bound rather than a false path.
 
-Clock gates are ``dre_clock_gate`` instances of the kit's ICG, used on the wide registers that load under an enable (write-back buffer entries, event queue entries and seeds). Their test enable is tied to ``scan_en``.
+Clock gates are ``dre_clock_gate`` instances of the kit's ICG, used on the wide registers that load under an enable (write-back buffer entries, event queue entries, the context and candidate read registers and the merge register). Their test enable is tied to ``scan_en``. The hash seed rows load under a plain enable instead, because a seed write can start at the hit port, and a gate, which is clocked ahead of the registers, would leave its enable too little of the cycle.
 
 Resets
 ~~~~~~
