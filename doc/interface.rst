@@ -379,6 +379,7 @@ The block accepts one word per cycle, with these exceptions:
 
 - a hit whose bucket chains costs one more cycle;
 - a cut-short packet costs one cycle for its error event;
+- a seed write costs one cycle, because it is admitted only from the input buffer, so a seed write that finds the buffer empty waits there one cycle and its answer is presented at edge 7;
 - a hit is held at admission while the event queue could not take every word that the words in flight may produce, so back-pressure on the event stream reaches ``hit_ready`` through the two-entry input buffer (the event queue holds 32 words, and a hit reserves four of them until it reaches the queue);
 - a hit is held while the write-back buffer could be full, which random flows cause about once in 10^6 hits (a cycle model of the buffer gave 0.9 held cycles per 10^6 hits over 4 x 10^8 cycles, and 2 of 160 workload seeds measured 99.97% and 99.98%).
 

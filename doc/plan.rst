@@ -138,7 +138,7 @@ Because the word behind the hit is held, a chain read always takes the ISSUE slo
 Configuration ordering
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every word of the hit stream carries its type, so packet framing never depends on a word count. A record write is a header and two data words. The write uses the candidate SRAM's ISSUE slot of the last data word, so a hit behind the packet reads the new record and a hit ahead of it reads the old one. A seed write is a one-word packet and changes the seed registers at its HASH edge, so the words behind it are hashed with the new row.
+Every word of the hit stream carries its type, so packet framing never depends on a word count. A record write is a header and two data words. The write uses the candidate SRAM's ISSUE slot of the last data word, so a hit behind the packet reads the new record and a hit ahead of it reads the old one. A seed write is a one-word packet and changes the seed registers at its HASH edge, so the words behind it are hashed with the new row. It is admitted only from the input buffer, never straight from the port, so the enables of the 392 seed registers are decoded from a stored word and have the whole cycle. A seed write that arrives at an empty buffer therefore waits there one cycle.
 
 Every packet is answered by one event, after its write, in stream order with the events of the hits ahead of it, because the answer travels in the packet's own pipeline slot. A word of another type that arrives before a record write's last data word ends the packet with a cause 4 error and no write. The error takes a pipeline slot of its own while the interrupting word stays at the head of the input buffer, and the interrupting word is decoded on its own one cycle later. Error causes and the acknowledgement layout are in *Straubing-DRE interface*, section Errors.
 

@@ -33,6 +33,8 @@ module dre
   logic                         take;
   logic                         head_valid;
   logic [63:0]                  head_word;
+  logic                         stored_valid;
+  logic [63:0]                  stored_word;
 
   logic                         seed_write;
   logic [1:0]                   seed_function;
@@ -124,7 +126,9 @@ module dre
     .hit_ready_q  (hit_ready_q),
     .take         (take),
     .head_valid   (head_valid),
-    .head_word    (head_word)
+    .head_word    (head_word),
+    .stored_valid (stored_valid),
+    .stored_word  (stored_word)
   );
 
   // HASH stage
@@ -146,6 +150,8 @@ module dre
     .rst_n_sync     (rst_n_sync),
     .head_valid     (head_valid),
     .head_word      (head_word),
+    .stored_valid   (stored_valid),
+    .stored_word    (stored_word),
     .take           (take),
     .hold           (mbist_hold),
     .chain          (chain),

@@ -8,6 +8,8 @@ module dre_config
 
   input  logic                    head_valid,
   input  logic [63:0]             head_word,
+  input  logic                    stored_valid,
+  input  logic [63:0]             stored_word,
   output logic                    take,
 
   input  logic                    hold,
@@ -60,6 +62,7 @@ module dre_config
   logic                   load_high;
   logic                   write_record;
   logic                   write_seed;
+  logic                   stored_seed;
   logic                   room;
   logic                   admit;
   logic                   advance;
@@ -164,9 +167,13 @@ module dre_config
   // Admit the head word
   // A hit needs four queue words and a buffer entry, a packet end or an error
   // one queue word. A chain read holds the HASH register and the head word.
+  // A seed write is admitted only from the input buffer, never straight from
+  // the port, so its row is written from a stored word (see below).
   always_comb begin
     if (kind == SLOT_HIT) begin
       room = queue_room_hit && buffer_room;
+    end else if (write_seed && !stored_valid) begin
+      room = 1'b0;
     end else if (words != 3'd0) begin
       room = queue_room_one;
     end else begin
@@ -179,14 +186,17 @@ module dre_config
   assign take = advance && consume;
   assign reserve = admit ? words : 3'd0;
 
-  // Write a seed row while its word is at the head
+  // Write a seed row while its word waits at the head of the input buffer
   // The write repeats every cycle that the word waits, with the same value.
-  // Only the head word is hashed, so no word sees the row early, and this
-  // keeps the late chain signal off the seed rows' clock gates.
-  assign seed_write = head_valid && write_seed;
-  assign seed_function = head_word[57:56];
-  assign seed_row = head_word[55:51];
-  assign seed_value = head_word[7:0];
+  // Only the head word is hashed, so no word sees the row early. The decode
+  // reads the stored word alone, because from the port it left the 392 seed
+  // registers' enables too little of the cycle, so a seed write costs a cycle.
+  assign stored_seed = stored_word[63:62] == WORD_HEADER && stored_word[61:58] == OPCODE_SEED
+                    && !(stored_word[57:56] == 2'd3 ? stored_word[55:51] > 5'd18 : stored_word[55:51] > 5'd15);
+  assign seed_write = stored_valid && packet_state == PACKET_IDLE && stored_seed;
+  assign seed_function = stored_word[57:56];
+  assign seed_row = stored_word[55:51];
+  assign seed_value = stored_word[7:0];
 
   // Packet state
   always_ff @(posedge clk) begin
