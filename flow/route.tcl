@@ -1,46 +1,16 @@
-# Routing of Straubing-DRE
+# Detailed routing of Straubing-DRE
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
-# Load the clock tree database
+# Load the globally routed database
 read_libraries
-read_db $build_dir/5_cts.odb
+read_db $build_dir/6_1_global.odb
 set clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set_flow_dont_use
-set_dont_touch [get_cells u_mbist.u_sel_buf]
-
-# Reserve a quarter of every routing layer, as the platform does, for the
-# detailed router's pin access
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-
-# Route globally
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports_dir/6_1_congestion.rpt -verbose
-report_stage_usage 6_1_global
-
-# Repair timing on global-route parasitics
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/6_1_congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $hold_cells
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/6_1_congestion_timing.rpt
-report_stage_usage 6_2_repair
-
-check_placement -verbose
-write_db $build_dir/6_1_global.odb
 
 # Route in detail
 detailed_route -output_drc $reports_dir/6_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1
