@@ -5,7 +5,7 @@ Straubing-DRE resolves rule dependencies for one match-engine cluster of an appl
 
 The block is implemented flat in asap7 as one level, ``dre``, with the top module ``dre``. It runs at 1.1 GHz (909 ps) and holds about 50,000 standard cells and 12 ``fakeram_256x128`` SRAM macros. Everything visible at the ports and in the test access port's registers is specified in *Straubing-DRE interface*, and that document wins wherever this plan disagrees with it. This plan gives the structure behind it and derives the main sizes and margins.
 
-Figures in this plan are plan estimates. No synthesis, layout or sign-off run has been made yet. Figures that rest on the SRAM's Liberty, which has a typical view only, are estimates even after a run.
+Figures in this plan are plan estimates unless they name the run that measured them (see *Straubing-DRE runs*). Figures that rest on the SRAM's Liberty, which has a typical view only, are estimates even after a run.
 
 Function
 --------
@@ -198,6 +198,11 @@ The two clocks meet only in three places: the BIST start level from the TAP into
 
 Clock gates are ``dre_clock_gate`` instances of the kit's ICG, used on the wide registers that load under an enable (write-back buffer entries, event queue entries, the context and candidate read registers and the merge register). Their test enable is tied to ``scan_en``. The hash seed rows load under a plain enable instead, because a seed write can start at the hit port, and a gate, which is clocked ahead of the registers, would leave its enable too little of the cycle.
 
+Clock trees
+~~~~~~~~~~~
+
+The ``clk`` tree is built after placement from BUFx12, whose wires are estimated on M5, and the clock nets are routed on M4 to M7. The tree builder gives macros a tree of their own, which clocked the SRAMs about 170 ps ahead of the registers and cost 5,815 hold buffers at their data pins. The SRAM clock pins are therefore taken off the clock net before the tree is built and hung on the register tree after it. Each SRAM is driven through two buffers, the first on the net three levels above the nearest leaf buffer and the second in the channel beside the clock pin, which is at the north end of the macro, about 100 um from the logic. The two buffers and that wire stand in for the skipped levels. The ``tck`` tree is built the same way and serves only the TAP. The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival of the built tree.
+
 Resets
 ~~~~~~
 
@@ -277,22 +282,22 @@ The outline is a 2:1 rectangle, long east-west, whose core gives 54% utilization
      - 12 x 16.72 x 84 = 16,854 um2
      - macro LEF
    * - A_cells
-     - 7,195 um2 in 51,456 cells
-     - synthesis of the frozen RTL (run r03)
+     - 7,279 um2 in 52,221 cells
+     - synthesis of the frozen RTL (run r04)
    * - Core area
-     - 24,049 / 0.54 = 44,535 um2
+     - 24,133 / 0.54 = 44,691 um2
      -
    * - Core width x height
-     - 298.45 x 149.22 um, on the site and row grid 298.458 x 149.310 um (53.97%)
-     - floorplan report, run r03
+     - 298.97 x 149.48 um, on the site and row grid 298.944 x 149.580 um (53.97%)
+     - floorplan report, run r04
    * - Die
-     - 307.098 x 157.950 um, with the core 4.32 um inside it
-     - floorplan report, run r03
+     - 307.584 x 158.220 um, with the core 4.32 um inside it
+     - floorplan report, run r04
    * - Logic band below the row
-     - 298.5 x 65.3 um, about 19,500 um2
+     - 298.9 x 65.6 um, about 19,600 um2
      -
 
-Every line below A_cells follows from the two formulas. The plan's first estimate was 6,000 um2, which gave a core of 290.9 x 145.5 um. The synthesized cells fill about 37% of the logic band, which leaves room for the scan flip-flops (690 um2 more, 55.5% utilization), hold buffers and timing repair. The outline is fixed at RTL freeze.
+Every line below A_cells follows from the two formulas. The plan's first estimate was 6,000 um2, which gave a core of 290.9 x 145.5 um. The synthesized cells fill about 37% of the logic band, which leaves room for the scan flip-flops (691 um2 more, 55.5% utilization), hold buffers and timing repair. The outline is fixed at RTL freeze.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -515,4 +520,6 @@ The one-cycle loop at MERGE gets the full 909 - 27 = 882 ps less its own flip-fl
 RTL freeze
 ----------
 
-The RTL was frozen at commit 6273822 with ``WAYS`` = 4. Synthesis of the frozen RTL gives 51,456 standard cells and 7,195 um2 of cell area, and 54% utilization then gives the core of 298.458 x 149.310 um and the die of 307.098 x 157.950 um derived under Outline. The way count was chosen at the first synthesis, as recorded in run r01. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+The RTL is frozen at commit 197a641 with ``WAYS`` = 4. Synthesis of the frozen RTL gives 52,221 standard cells and 7,279 um2 of cell area, and 54% utilization then gives the core of 298.944 x 149.580 um and the die of 307.584 x 158.220 um derived under Outline. The way count was chosen at the first synthesis, as recorded in run r01.
+
+A first freeze at commit 6273822 (51,456 cells, core 298.458 x 149.310 um) was followed by four changes, each named with its reason in its commit: the fixes of review cases 1 and 2 and of the restarted memory BIST run's early ``hit_ready`` (see *Straubing-DRE design review*), and two changes that the clock tree's timing report asked for, which took the seed rows off their clock gates and decode a seed write from the input buffer only. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. Coverage runs in CI from the freeze on.

@@ -26,9 +26,13 @@ remove_buffers
 
 # Place globally, timing-driven only. In routability mode the placer never
 # reached its congestion target on this design and then diverged (GPL-0305),
-# so congestion is judged at global routing instead.
+# so congestion is judged at global routing instead. Stop at an overflow of
+# 0.2 and let detailed placement legalize the rest. Below that, the logic that
+# drives the SRAM pins presses against the blocked mouths of the channels, and
+# the placer spread the band until the wirelength rose from 0.58 to 1.5 m at
+# 0.10, with a target density of 0.55 or 0.65 alike.
 set place_density 0.55
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -overflow 0.2
 write_db $build_dir/4_1_global.odb
 report_stage_usage 4_1_global
 

@@ -13,7 +13,7 @@ set_parasitics
 set_flow_dont_use
 
 # Route in detail
-detailed_route -output_drc $reports_dir/6_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports_dir/6_3_route_drc.rpt -verbose 1
 report_stage_usage 6_3_detailed
 
 # Check the result. The kit has no antenna rules, so check_antennas only
