@@ -28,14 +28,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_1_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $hold_cells
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/6_1_congestion_timing.rpt
+# Leave setup and hold to the routed database. The setup misses left after
+# the clock tree are on the admission path from the hit port, and on
+# global-route parasitics neither setup nor hold repair made a move in 7
+# minutes of its first pass.
 report_stage_usage 6_2_repair
 
 check_placement -verbose

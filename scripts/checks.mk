@@ -2,7 +2,7 @@
 
 BUILD ?= build/dre
 XCHECK_NETLIST ?= $(BUILD)/6_final.v
-SCAN_DESIGN ?= $(BUILD)/4_place.odb
+SCAN_DESIGN ?= $(BUILD)/6_final.odb
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 VT_DESIGN ?= $(BUILD)/6_final.odb
 
