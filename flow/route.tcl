@@ -12,8 +12,13 @@ set_propagated_clock [all_clocks]
 set_parasitics
 set_flow_dont_use
 
-# Route in detail
-detailed_route -output_drc $reports_dir/6_3_route_drc.rpt -verbose 1
+# Route in detail. DRT_END_ITER bounds the router's iterations, for a first
+# look at a dirty layout.
+set route_limit {}
+if {[info exists ::env(DRT_END_ITER)]} {
+  set route_limit [list -droute_end_iter $::env(DRT_END_ITER)]
+}
+detailed_route -output_drc $reports_dir/6_3_route_drc.rpt -verbose 1 {*}$route_limit
 report_stage_usage 6_3_detailed
 
 # Check the result. The kit has no antenna rules, so check_antennas only
