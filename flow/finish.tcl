@@ -19,14 +19,15 @@ foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
-check_supplies
 
-# Write the database and its views
+# Write the database and its views, ahead of the slow grid check, so that the
+# GDS can be streamed meanwhile
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 write_sdc -no_timestamp $build_dir/6_final.sdc
+check_supplies
 
 # Extract and report timing at the slow and fast corners
 define_process_corner -ext_model_index 0 X
