@@ -1,6 +1,9 @@
 # Flow stages of Straubing-DRE
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# Drop a stage's result when its session fails after writing it
+.DELETE_ON_ERROR:
 DRE_BUILD ?= build/dre
 FLOW_THREADS ?= 8
 FLOW_MODES := func shift mbist
