@@ -103,7 +103,7 @@ Neighbours
 
 The 365 ps on the hit inputs assumes that the match engines abut the west edge and launch from registers close to it. The flow-action block may be farther away, because the event outputs leave 455 ps outside and come straight from the block's output buffer at the east edge, and ``evt_ready`` loads only the registers of that buffer.
 
-Without back-pressure, every event word of a hit is presented within 10 ``clk`` cycles of the hit's transfer, which fits the flow-action block's window. An event carries the flow tag of its slot, so the flow-action block can drop events of a slot's earlier flow. The match engines must keep a word and its ``hit_valid`` until it transfers, and may send one word a cycle.
+Without back-pressure, every event word of a hit transfers within 10 ``clk`` cycles of the hit's transfer, which fits the flow-action block's window. An event carries the flow tag of its slot, so the flow-action block can drop events of a slot's earlier flow. The match engines must keep a word and its ``hit_valid`` until it transfers, and may send one word a cycle.
 
 Clocks
 ------
@@ -121,13 +121,13 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 4 ``clk`` cycles
-     - Asserted asynchronously and released through a synchronizer. Words in flight are lost, seeds are cleared, and the tables and contexts are cleared by a sweep after release. The TAP and the memory BIST result are not changed.
+     - 5 ``clk`` cycles
+     - Both edges are synchronized to ``clk``, so the core reset starts and ends at ``clk`` edges. Words in flight are lost, seeds are cleared, and the tables and contexts are cleared by a sweep after release. The TAP and the memory BIST result are not changed.
    * - ``trst_n``
      - 1 ``tck`` cycle
      - Asynchronous reset of the TAP to Test-Logic-Reset. The core is not changed.
 
-``hit_ready`` and ``evt_valid`` are gated by the reset synchronizer's output, which falls with ``rst_n``, so no word transfers on either stream during a core reset. The constraints bound the path from ``rst_n`` to these two ports at 909 ps. ``hit_ready`` rises within 270 ``clk`` cycles of the release of ``rst_n``, and a word may be sent in the first cycle that it is high. You can assert either reset alone, in any cycle, and the tables must be configured again after a core reset. The exact rules are in *Straubing-DRE interface*, sections Core reset and Test access port.
+``hit_ready`` and ``evt_valid`` are gated by the reset synchronizer's registered output and change only just after a rising edge of ``clk``. Words still transfer for up to two edges after ``rst_n`` falls and are then lost, and no word transfers while the core is in reset. ``hit_ready`` rises within 270 ``clk`` cycles of the release of ``rst_n``, and a word may be sent in the first cycle that it is high. You can assert either reset alone, in any cycle, and the tables must be configured again after a core reset. The exact rules are in *Straubing-DRE interface*, sections Core reset and Test access port.
 
 Supply
 ------

@@ -38,3 +38,11 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0
      - not routed
      - 8,369 cells placed, 16,854 macros
+   * - r04
+     - first detailed route iteration (39,621 violations); second iteration cut off by the end of the pass
+     - -102.4 at global route
+     - -1,222.3
+     - -3.7
+     - 0
+     - 39,621 after the first iteration
+     - 9,427 cells after the clock tree (59% utilization), 16,854 macros
