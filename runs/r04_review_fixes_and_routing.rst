@@ -35,7 +35,13 @@ Global placement diverged on this RTL. Below an overflow of about 0.18 the place
    [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
    [WARNING GPL-0999] Revert to iter:  376 overflow: 0.200 HPWL: 585126873
 
-Global placement now stops at an overflow of 0.2 (commit 85253fe), which gave 0.596 m before legalization.
+Global placement now stops at an overflow of 0.2 (commit 85253fe), which gave 0.596 m before legalization. The floorplan check then found logic in the channel mouths, which the detailed placer does not keep clear because their blockages are soft:
+
+::
+
+   FAIL 16 logic cells in the channels, such as _83246_
+
+Blocking the channels outright during legalization failed on 221 repair buffers along the SRAM wires in the channels (DPL-0036), so placement now moves only the logic cells over the channel blockages to just below them before legalizing, and buffers may stay.
 
 Clock tree
 ----------
