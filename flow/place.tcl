@@ -47,8 +47,42 @@ estimate_parasitics -placement
 repair_design
 report_stage_usage 4_2_repair
 
+# Move logic out of the channels and their mouths before each legalization.
+# Global placement stops with some logic still over the soft blockages there,
+# and repair adds more, but the detailed placer ignores soft blockages.
+# Buffers may stay, since they serve the SRAM pins.
+proc clear_channels {} {
+  set moved 0
+  set block [ord::get_db_block]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set area [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [regexp {^(BUF|HB|INV)} [$master getName]] ||
+          [$inst getPlacementStatus] ne "PLACED"} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] &&
+          [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+        $inst setLocation [$box xMin] [expr {[$area yMin] - 2 * [$master getHeight]}]
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+# Legalize, and again while the legalizer has put logic back over a channel
+proc legalize_outside_channels {} {
+  clear_channels
+  detailed_placement
+  for {set round 0} {$round < 3 && [clear_channels] > 0} {incr round} {
+    detailed_placement
+  }
+}
+
 # Legalize
-detailed_placement
+legalize_outside_channels
 optimize_mirroring
 check_placement -verbose
 
@@ -61,7 +95,7 @@ set_dont_use $hold_cells
 report_stage_usage 4_3_timing
 
 # Legalize the repairs
-detailed_placement
+legalize_outside_channels
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -41,7 +41,7 @@ Global placement now stops at an overflow of 0.2 (commit 85253fe), which gave 0.
 
    FAIL 16 logic cells in the channels, such as _83246_
 
-Blocking the channels outright during legalization failed on 221 repair buffers along the SRAM wires in the channels (DPL-0036), so placement now moves only the logic cells over the channel blockages to just below them before legalizing, and buffers may stay.
+Blocking the channels outright during legalization failed on 221 repair buffers along the SRAM wires in the channels (DPL-0036), so placement now moves only the logic cells over the channel blockages to just below them before each legalization, and again while the legalizer puts some back, and buffers may stay. A placement with that flow then passed the floorplan check (7 channels clear of logic, holding 240 buffers) and the early sign-off (62,744 endpoints, 17 exceptions).
 
 Clock tree
 ----------
