@@ -32,7 +32,11 @@ remove_buffers
 # drives the SRAM pins presses against the blocked mouths of the channels, and
 # the placer spread the band until the wirelength rose from 0.58 to 1.5 m at
 # 0.10, with a target density of 0.55 or 0.65 alike.
-set place_density 0.55
+# At 0.55 the netlist with the hit decoded behind HASH diverged at an overflow
+# of 0.29 (wirelength 0.63 to 0.79 m in 30 iterations), which scattered the
+# event queue's entries over the whole band (queue wirelength 8,400 to
+# 43,700 um, run r09). A target of 0.60 ends at 0.57 m without the jump.
+set place_density 0.60
 global_placement -timing_driven -density $place_density -overflow 0.2
 write_db $build_dir/4_1_global.odb
 report_stage_usage 4_1_global
