@@ -29,13 +29,16 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # Build the clk and tck trees from BUFx12, whose M5 wires the RC settings model
-# Clusters of up to 30 sinks within 80 um gave 770 tree buffers on the head
-# RTL's placement, against 1,487 at the builder's defaults, with a register
-# arrival spread at SS of 52 ps from the 1st to the 99th percentile, against
-# 54 ps (see the plan, Clock tree).
+# Clusters of up to 16 sinks within 40 um. Clusters of 30 within 80 um left
+# 1,030 clock pins over the kit's 60 ps at TT on the routed run r08, on leaf
+# nets of 30 context registers. On run r10's placement, with placement
+# estimates at TT, 16 within 40 um leave 26 pins over 40 ps (worst 76.8 ps)
+# and a register arrival spread at SS of 44.9 ps from the 1st to the 99th
+# percentile; 20 within 50 um leave 127 over 40 ps (49.3 ps spread), and 12
+# within 30 um 7 over 40 ps but a 66.2 ps spread (see the plan, Clock tree).
 repair_clock_inverters
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_$vt_tag -root_buf BUFx12_ASAP7_75t_$vt_tag \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 report_stage_usage 5_1_tree
 
