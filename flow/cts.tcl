@@ -302,10 +302,14 @@ report_worst_slack -min -digits 1
 
 # Repair setup at the slow corner, worst path first and with a bounded
 # number of moves, since each move retimes the propagated tree. Then repair
-# hold at the fast corner.
+# hold with a margin of 10 ps: on run r08, repaired to 5 ps here, hold read
+# -18.8 ps at global route and -48.2 ps at FF when routed, on scan inputs
+# between leaf clusters, and the eco stage cannot add cells. At 25 ps, 11,056
+# endpoints missed the margin and the repair stopped after 64 buffers
+# (RSZ-0064).
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_iterations 300 -verbose
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells
 report_stage_usage 5_2_timing
 

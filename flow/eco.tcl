@@ -3,7 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
-# Load the routed database
+# Load the routed database and the route stage's parasitics
 read_libraries
 read_db $build_dir/6_route.odb
 set clock_tree_built 1
@@ -11,24 +11,14 @@ read_flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set_flow_dont_use
-set_flow_padding
-set_dont_touch [get_cells u_mbist.*u_sel_buf]
-
-# Read the routed parasitics that the route stage wrote
-# Extraction drops the router's patches from the wires in memory, which this
-# session writes back. That is the suspected cause of the 1,291,386
-# violations that the detailed router found in the kept wires of run r08 by
-# 30% of its first iteration, after which it was stopped; this order has
-# not been routed yet. Nets that repair changes are estimated from placement
-# until they are extracted again (EST-0027 otherwise counts no wire).
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_route.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
 
-# Record each net's pins with their cells' masters and places
+# Record each net's pins with their cells' footprints and places
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -50,104 +40,111 @@ proc net_signatures {} {
 }
 set before [net_signatures]
 
-# Lock the routed cells, so that legalization moves only new and resized ones
-set locked {}
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked [$inst getName]
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+# Repair setup by threshold swaps alone
+# A swap to the SLVT flavour keeps the footprint and the pins, so every wire
+# stays as routed. Buffers and resized cells would need the detailed router
+# again, and on run r08's database the router, started on the kept wires in
+# a session of its own, stopped with DRT-1231 (a kept pin without an access
+# point in its worker) after 20% of its first iteration. Each round takes the
+# cells of the failing paths at SS, leaves out those whose outputs have less
+# than 15 ps of hold slack, and swaps the rest.
+proc faster_flavour {master} {
+  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+    return ""
+  }
+  if {[get_lib_cells -quiet $faster] eq ""} {
+    return ""
+  }
+  return $faster
+}
+proc output_hold_slack {cell} {
+  set slack 1e30
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+    set pin_slack [get_property $pin slack_min]
+    if {$pin_slack ne "" && ![string is alpha $pin_slack]} {
+      set slack [expr {min($slack, $pin_slack)}]
+    }
+  }
+  return $slack
+}
+set swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max 0]
+  if {![llength $paths]} break
+  # Name the cells first: a hold query retimes the design and frees the paths
+  set on_paths [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne ""} {
+        dict set on_paths [get_full_name $cell] $cell
+      }
+    }
+  }
+  set failing [llength $paths]
+  unset paths
+  set candidates [dict create]
+  set held 0
+  dict for {name cell} $on_paths {
+    set faster [faster_flavour [get_property $cell ref_name]]
+    # The BIST select buffer carries the mbist mode's case analysis
+    if {$faster eq "" || [string match *u_sel_buf $name]} continue
+    if {[output_hold_slack $cell] < 15.0} {
+      incr held
+      continue
+    }
+    dict set candidates $name [list $cell $faster]
+  }
+  if {![dict size $candidates]} break
+  dict for {name swap} $candidates {
+    replace_cell {*}$swap
+  }
+  incr swapped [dict size $candidates]
+  puts [format "eco: round %d, %d failing endpoints, %d cells swapped to SLVT, %d kept for hold, setup %.1f ps" \
+    $round $failing [dict size $candidates] $held [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+puts "eco: $swapped cells swapped to SLVT"
+report_stage_usage 6_4_swap
+
+# Fail if a swap moved a pin
+set after [net_signatures]
+set moved 0
+dict for {name pins} $before {
+  if {![dict exists $after $name] || [dict get $after $name] ne $pins} {
+    incr moved
   }
 }
+if {$moved > 0 || [dict size $after] != [dict size $before]} {
+  error "eco: $moved nets changed their pins; the routed wires no longer fit"
+}
 
-# Decide whether the routed design needs repair
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+# Report what is left. Hold and slew misses left here would need new cells
+# and so the detailed router again.
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [utl::teeStringEnd]
-set electrical_misses [regexp -all -line {VIOLATED} $electrical]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses before repair" \
-  $setup_slack $hold_slack $electrical_misses]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses after the swaps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+  [regexp -all -line {VIOLATED} $electrical]]
 
-# Repair slew and capacitance, then setup at the slow corner and hold at the
-# fast one, each only when it is missed
-if {$electrical_misses > 0} {
-  repair_electrical
-}
-if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300
-}
-if {$hold_slack < 0} {
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 5
-  set_dont_use $hold_cells
-}
-report_stage_usage 6_4_repair
-
-# Legalize the new and resized cells around the locked ones
-set changed_cells {}
-# A resized cell keeps its place but not its width: leave it free
-foreach name $locked {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend changed_cells [$inst getName]
-  }
-}
-detailed_placement
-foreach name $locked {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
 global_connect
-puts "eco: [llength $changed_cells] new or resized cells legalized"
-
-# Take the wires off the nets whose pins changed
-# The router keeps every other net's wires and routes only the nets without
-# them (on run r05 the first version of this stage routed every net again,
-# which took 183 minutes).
-set after [net_signatures]
-set changed_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    incr changed_nets
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-puts "eco: $changed_nets nets changed and are routed again"
-
-# Give the changed nets guides, and take them off every routed net
-# The detailed router routes every net that has guides, wires or not. On run
-# r05's database, with guides on every net, it started over (1,153,394
-# violations in its first iteration). With guides on 664 changed nets only,
-# it read 7,457 guides against 771,143 and found no violation in the first
-# tenth of its first iteration; that trial was stopped there for memory.
-set_routing_adjustments
-global_route -congestion_iterations 30 -congestion_report_file $reports_dir/6_4_congestion.rpt
-set guided 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } else {
-    incr guided
-  }
-}
-puts "eco: $guided nets keep guides for the detailed router"
-
 check_supplies
-write_db $build_dir/6_eco_grt.odb
-report_stage_usage 6_4_global
+write_db $build_dir/6_eco.odb
+
+# Extract the swapped design again and report at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_eco.spef
+}
+sta::redirect_file_begin $reports_dir/6_eco_area.txt
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+sta::redirect_file_end
+report_vt_share 6_eco
+save_layout_image $reports_dir/6_eco.png
+report_stage_usage 6_eco

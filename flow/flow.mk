@@ -53,7 +53,7 @@ $(eval $(call content_stamp,place,$(DRE_BUILD)/3_pdn.odb flow/place.tcl flow/sca
 $(eval $(call content_stamp,cts,$(DRE_BUILD)/4_place.odb flow/cts.tcl $(FLOW_COMMON),$(DRE_BUILD)/4_place.odb))
 $(eval $(call content_stamp,global,$(DRE_BUILD)/5_cts.odb flow/global_route.tcl $(FLOW_COMMON),$(DRE_BUILD)/5_cts.odb))
 $(eval $(call content_stamp,route,$(DRE_BUILD)/6_1_global.odb flow/route.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_1_global.odb))
-$(eval $(call content_stamp,eco,$(DRE_BUILD)/6_route.odb flow/eco.tcl flow/eco_route.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_route.odb))
+$(eval $(call content_stamp,eco,$(DRE_BUILD)/6_route.odb flow/eco.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_route.odb))
 $(eval $(call content_stamp,finish,$(DRE_BUILD)/6_eco.odb flow/finish.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_eco.odb))
 
 # Synthesize with ORFS, keeping its work under the build folder
@@ -92,7 +92,6 @@ $(DRE_BUILD)/6_route.odb: $(DRE_STAMPS)/route
 $(DRE_BUILD)/6_eco.odb: $(DRE_STAMPS)/eco
 	mkdir -p $(DRE_LOGS)
 	$(OPENROAD_RUN) -log $(DRE_LOGS)/6_eco.log flow/eco.tcl
-	$(ROUTE_RUN) -log $(DRE_LOGS)/6_eco_route.log flow/eco_route.tcl
 
 $(DRE_BUILD)/6_final.odb: $(DRE_STAMPS)/finish
 	mkdir -p $(DRE_LOGS)

@@ -34,7 +34,7 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 | `make place` | Synthesis, floorplan, power grid, scan insertion and placement into `build/dre/` |
 | `make ci` | What CI runs after `make test`: sign-off of the sources and mutants, the flow through placement, the early sign-off and the floorplan check |
 | `make route` | The clock trees, global routing and detailed routing; `DRT_END_ITER=N` stops the router after N iterations for a first look at a dirty layout |
-| `make eco` | Repairs what the routed design misses (slew, setup at SS, hold at FF) on the route stage's parasitics, and routes only the changed nets in a session of its own |
+| `make eco` | Repairs setup at SS on the route stage's parasitics by threshold swaps alone, which keep every routed wire, and fails if a swap moved a pin; hold and slew misses are reported, not repaired |
 | `make signoff` | The whole flow to GDS, the whole sign-off run and the project's own checks |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script; `make views-selftest` then shows that each read-back refuses a damaged view |
 
