@@ -228,11 +228,35 @@ The skew target follows from three limits. Sign-off holds every register on a po
 
 The tree is built in three steps.
 
-1. The tree builder clusters up to 30 sinks within 80 um under each leaf buffer. Its defaults gave 1,487 tree buffers on the same placement and a wider spread (54 against 52 ps from the 1st to the 99th percentile, at SS on placement estimates).
+1. The tree builder clusters up to 16 sinks within 40 um under each leaf buffer. The leaf nets must keep the clock pins within the kit's 60 ps at TT once routed, and a routed slew was about 1.5 times its placement estimate in run r08. Clusters of 30 sinks within 80 um left 1,030 routed clock pins over 60 ps in run r08. On run r10's placement, with placement estimates at TT and SS:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Clusters
+        - Clock pins over 40 ps at TT
+        - Worst clock pin slew at TT
+        - Register spread at SS, 1st to 99th percentile
+      * - 20 sinks within 50 um
+        - 127
+        - 80.7 ps
+        - 49.3 ps
+      * - 16 sinks within 40 um
+        - 26
+        - 76.8 ps
+        - 44.9 ps
+      * - 12 sinks within 30 um
+        - 7
+        - 85.5 ps
+        - 66.2 ps
+
+   Clusters of 12 add a level of the tree in places, which widens the spread, so 16 within 40 um are used.
 2. The builder gives macros a tree of their own, which clocked the SRAMs about 170 ps ahead of the registers. The SRAM clock pins are therefore taken off the clock net before the tree is built and hung on the register tree after it. Each SRAM is driven through two buffers, the first on the net one level above the nearest free leaf buffer and the second in the channel beside the clock pin, which is at the north end of the macro, about 100 um from the logic.
 3. Each gated branch and each SRAM branch is then brought to the mean register arrival at SS. An SRAM that arrives late has its first buffer moved up the tree one level at a time, and a branch that arrives early gets BUFx4 delay buffers in front of its clock gate or SRAM pin, as long as each buffer brings its mean closer to the target. A delay buffer adds about 27 ps in front of a clock gate and 45 ps in front of an SRAM.
 
 The ``tck`` tree is built the same way and serves only the TAP. The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival of the built tree.
+
+Hold is repaired after the tree with a margin of 10 ps on placement estimates. The eco stage after routing swaps threshold flavours only and adds no cell, so hold misses that appear with the routed clock wires cannot be repaired after routing (see the eco stage in *Straubing-DRE runs*, run r10). A margin of 25 ps left 11,056 endpoints inside the margin, and the repair stopped after 64 buffers.
 
 Resets
 ~~~~~~

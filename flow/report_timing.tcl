@@ -28,6 +28,14 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 
+# Write the port budget paths, worst first
+foreach {delay scene} {max slow min fast} {
+  report_checks -path_delay $delay -scenes $scene -from [all_inputs -no_clocks] -group_path_count 3 \
+    -format end -digits 1 >> $report_file
+  report_checks -path_delay $delay -scenes $scene -to [all_outputs] -group_path_count 3 \
+    -format end -digits 1 >> $report_file
+}
+
 # Summarize setup at SS and hold at FF
 set line [format "%-10s %-6s setup WNS %8.1f ps TNS %10.1f ps   hold WNS %8.1f ps TNS %9.1f ps" \
   $stage $mode \
