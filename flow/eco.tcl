@@ -105,6 +105,41 @@ for {set round 1} {$round <= 4} {incr round} {
     $round $failing [dict size $candidates] $held [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
 puts "eco: $swapped cells swapped to SLVT"
+
+# Swap the drivers of nets over the slew or capacitance limit
+# The SLVT flavour drives harder on the same footprint.
+proc electrical_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+.*\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+set driver_swaps 0
+foreach name [lsort -unique [electrical_violators]] {
+  regsub -all {([][])} $name {\\\1} pattern
+  set pin [get_pins -quiet $pattern]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $pattern]
+  }
+  if {$pin eq ""} {
+    error "eco: the violating pin $name is not found"
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    set faster [faster_flavour [get_property $cell ref_name]]
+    if {$faster ne "" && ![string match *u_sel_buf [get_full_name $cell]]} {
+      replace_cell $cell $faster
+      incr driver_swaps
+    }
+  }
+}
+puts "eco: $driver_swaps drivers of slew or capacitance misses swapped to SLVT"
 report_stage_usage 6_4_swap
 
 # Fail if a swap moved a pin
