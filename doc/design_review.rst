@@ -53,7 +53,7 @@ The last column names the bench run (by its plusargs) or the flow or sign-off ch
      - At four ways the macro row needs 290.6 um and the core is 290.9 um wide, so the row fits only while synthesis gives at least 5,954 um2 of cells. At six ways 14 macros need 338 um, and 54% utilization gives a core about 326 um wide.
      - Serious
      - The plan states the four-way floor, and five or six ways are chosen only with a floorplan derived for them. The floorplan script fails when the row does not fit.
-     - The floorplan script, which reports the row against the core and fails when it does not fit, and the floorplan check in CI (run r03: the row fits with 7.8 um to spare).
+     - The floorplan script, which reports the row against the core and fails when it does not fit, and the floorplan check in CI (in run r03 the row fits with 7.8 um to spare).
    * - DR9
      - The kit's Liberty gives a clocked macro 2 x 1.345 pJ x 1.1 GHz + 0.13 mW = 3.09 mW, so twelve macros count 37.1 mW, 10% above the 33.6 mW that the first grid was sized for with the whole 2.4% spent. Setting ``power.macro_mw`` to 2.8 would add to the Liberty figure and count 5.9 mW a macro.
      - Serious
@@ -105,12 +105,12 @@ The worst setup paths of run r05e started at the hit port and ended in the reser
      - No RTL change (the bound of 24 is correct). The bench sends two back-to-back four-word hits after filling the queue to every level from 20 to 36 words.
      - ``+test=queue_cut``, which fails with the bound at 25 or 27 and passes at 24.
    * - DR16
-     - A seed write now costs no cycle, its acknowledgement is presented at edge 6 and the word behind it is not delayed, but a design in which a seed write costs a cycle again passed every run.
+     - A seed write now costs no cycle. Its acknowledgement is presented at edge 6, and the word behind it is not delayed. A design in which a seed write costs a cycle again still passed every run.
      - Minor
      - The bench checks the acknowledgement's edges and a hit sent in the cycle after a seed write.
      - ``+test=config``, which fails when a seed write costs a cycle.
    * - DR17
-     - *Straubing-DRE interface* gave two admission rules, one counting four words for the word ahead and four for itself beyond the queued and reserved words, the other a count of at most 24. With HASH empty and a count of 26 the first admits a hit and the design holds it.
+     - *Straubing-DRE interface* gave two admission rules. One counted four words for the word ahead and four for itself beyond the queued and reserved words, and the other allowed a count of at most 24. With HASH empty and a count of 26 the first admits a hit and the design holds it.
      - Minor
      - The interface states the rule once, with what the count holds, what each word reserves and when it is added and released, and a worked example.
      - ``+test=queue_cut`` asserts the worked example (28 seed writes with ``evt_ready`` low, the 29th and 30th wait and ``hit_ready`` falls). A check of the count against ``hit_ready`` at every edge is not written.
@@ -120,7 +120,7 @@ The worst setup paths of run r05e started at the hit port and ended in the reser
      - The plan says so, and its timing budget table gives both paths (642 ps from ``rd_out``, 882 ps from ``u_event.reserved``, estimates).
      - Placement and global routing of the changed RTL in ``func`` (run r09); sign-off timing once it is routed.
    * - DR19
-     - A hit that cuts a record-write packet short and gives four words transfers its last word at edge 11: the cause 4 event takes the ISSUE slot at edge 1, the hit issues at edge 2 and its words transfer at edges 8 to 11. This is over the statement of work's 10-cycle bound. The design before the change behaved the same.
+     - A hit that cuts a record-write packet short and gives four words transfers its last word at edge 11. The cause 4 event takes the ISSUE slot at edge 1, the hit issues at edge 2, and its words transfer at edges 8 to 11. This exceeds the 10-cycle bound of the statement of work. The design before the change behaved the same.
      - Minor
      - None in the RTL, since removing the cycle needs a second ISSUE slot a cycle. The interface states the case as the only one without contention that misses the bound, and it stands in the list of open items.
      - ``+test=config`` asserts edges 8 to 11 for a four-word hit that cuts a packet after one and after two words.

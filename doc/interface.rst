@@ -1,7 +1,7 @@
 Straubing-DRE interface
 =======================
 
-Straubing-DRE takes hit words from a match-engine cluster on a 64-bit valid/ready stream, keeps a Bloom context for each of 1,024 flows, and sends an event word on a second 64-bit stream for every group of rules that fires. Configuration packets travel in-band on the hit stream and are acknowledged on the event stream. This page gives everything that can be seen at the ports and in the test access port's registers, and it is the reference for the testbench and the reference model.
+Straubing-DRE takes hit words from a match-engine cluster on a 64-bit valid/ready stream, keeps a Bloom context for each of 1,024 flows, and sends an event word on a second 64-bit stream for every group of rules that fires. Configuration packets travel in-band on the hit stream and are acknowledged on the event stream. This document specifies everything that can be seen at the ports and in the test access port's registers. It is the reference for the testbench and the reference model.
 
 All sizes below are for the default build, ``WAYS = 4``.
 
@@ -92,7 +92,7 @@ Ports
      - ``clk``
      - Scan chain inputs and outputs
 
-Both streams follow the usual rule: a word transfers at a rising edge of ``clk`` at which valid and ready are both high. The sender must hold a word and its valid until it transfers. ``hit_ready`` does not depend on ``hit_valid`` in the same cycle, and ``evt_valid`` does not depend on ``evt_ready`` in the same cycle.
+On both streams a word transfers at a rising edge of ``clk`` at which valid and ready are both high. The sender must hold a word and its valid until it transfers. ``hit_ready`` does not depend on ``hit_valid`` in the same cycle, and ``evt_valid`` does not depend on ``evt_ready`` in the same cycle.
 
 In functional use ``scan_en`` and ``test_mode`` are held low, and ``scan_in`` is ignored.
 
@@ -168,9 +168,9 @@ Configuration header word:
      - arguments
      - By opcode, below
 
-Record write arguments: way in bits 57:55 and bucket in bits 54:47. The header is followed by two data words. The payload (bits 61:0) of the first data word carries record bits 61:0, and payload bits 53:0 of the second carry record bits 115:62. Payload bits 61:54 of the second data word are ignored, and record bits 127:116 are written as zero. Header bits 46:0 are ignored, and the acknowledgement echoes them as received.
+The arguments of a record write are the way in bits 57:55 and the bucket in bits 54:47. The header is followed by two data words. The payload (bits 61:0) of the first data word carries record bits 61:0, and payload bits 53:0 of the second carry record bits 115:62. Payload bits 61:54 of the second data word are ignored, and record bits 127:116 are written as zero. Header bits 46:0 are ignored, and the acknowledgement echoes them as received.
 
-Seed write arguments: function in bits 57:56 (0 to 2 for the three position functions, 3 for the bucket function), row in bits 55:51 and value in bits 7:0. A position function has rows 0 to 15 and uses value bits 4:0. The bucket function has rows 0 to 18 and uses value bits 7:0. A seed write is a packet of one word, and its header bits 50:8 are ignored.
+The arguments of a seed write are the function in bits 57:56 (0 to 2 for the three position functions, 3 for the bucket function), the row in bits 55:51 and the value in bits 7:0. A position function has rows 0 to 15 and uses value bits 4:0. The bucket function has rows 0 to 18 and uses value bits 7:0. A seed write is a packet of one word, and its header bits 50:8 are ignored.
 
 Hashing
 -------
@@ -275,7 +275,7 @@ Every table entry is zero after a core reset and after a memory BIST run.
 Configuration packets
 ---------------------
 
-A record write is a header and two data words, and a seed write is a header alone. A packet ends with its last word. Each packet is answered by exactly one event word: an acknowledgement when it was written, or an error. The answer is queued in stream order with the events of the hits around it.
+A record write is a header and two data words, and a seed write is a header alone. A packet ends with its last word. Each packet is answered by exactly one event word, which is an acknowledgement when the packet was written and an error otherwise. The answer is queued in stream order with the events of the hits around it.
 
 A record write is checked when its last word arrives. It is refused with error cause 5, and nothing is written, when the way is ``WAYS`` or above, the count is above 4, or the trigger field or the field of a required hit below count is 6 or 7. A seed write is refused with cause 5 when the row is beyond its function's last row.
 
@@ -344,12 +344,12 @@ The flow tag in a rules-fired word is the one after the hit's update, so it chan
 
 The rules that fire on one hit in one bucket are packed in way order, three to a word, starting at rule 0. The hit's own bucket gives its words first, then its chained bucket gives its own words. A rule ID never shares a word with a rule of another bucket or another hit. A hit on which nothing fires gives no event.
 
-Event words leave in stream order: all events of a word, and the answer to a packet, leave before any event of a later word.
+Event words leave in stream order. All events of a word, and the answer to a packet, leave before any event of a later word.
 
 Throughput and latency
 ----------------------
 
-Latency is counted from the edge at which a word transfers on the hit stream (edge 0) to the edge at which an event word transfers on the event stream. A hit that finds the input buffer empty while admission is open goes straight into the pipeline. Its first event word is presented at edge 6, that is, ``evt_valid`` is high with that word from edge 6, and it transfers at edge 7 when ``evt_ready`` is high. Without back-pressure and without events of other words ahead of it, the words of one hit transfer at edges 7, 8, 9 and 10 at most, so the latency of every event word is 10 cycles or less. The one exception is a hit that cuts a packet short, below.
+Latency is counted from the edge at which a word transfers on the hit stream (edge 0) to the edge at which an event word transfers on the event stream. A hit that finds the input buffer empty while admission is open goes straight into the pipeline. Its first event word is presented at edge 6 (``evt_valid`` is high with that word from edge 6) and transfers at edge 7 when ``evt_ready`` is high. Without back-pressure and without events of other words ahead of it, the words of one hit transfer at edges 7, 8, 9 and 10 at most, so the latency of every event word is 10 cycles or less. The one exception is a hit that cuts a packet short, described below.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +382,7 @@ Latency is counted from the edge at which a word transfers on the hit stream (ed
      - 7, 8, 9, 10
      - 8, 9, 10, 11
 
-A word that transfers while an earlier word still waits in the input buffer enters the pipeline one cycle later for each word ahead of it, and its events are later by as many cycles. This happens only under contention: behind a chained bucket or a cut-short packet in continuous traffic, and while admission is held.
+A word that transfers while an earlier word still waits in the input buffer enters the pipeline one cycle later for each word ahead of it, and its events are later by as many cycles. This happens only under contention, which means behind a chained bucket or a cut-short packet in continuous traffic, or while admission is held.
 
 The word that cuts a packet short waits one cycle behind the cause 4 event even in an idle block, because the cause 4 event takes a pipeline slot of its own ahead of the word. A hit that cuts a packet short and gives four words therefore transfers its last word at edge 11, one cycle beyond the 10-cycle bound. This is the only case without contention in which an event word transfers after edge 10, and it needs a malformed packet. The cycle cannot be removed without a second pipeline slot in a cycle.
 
@@ -398,7 +398,7 @@ A seed write costs no cycle. No word is lost or reordered by these holds.
 Admission
 ~~~~~~~~~
 
-Every word enters the pipeline through its first register, HASH. HASH takes the word at its own transfer edge when the input buffer is empty, and otherwise takes the word at the head of the buffer. A word is decoded in the cycle after HASH takes it and leaves HASH at the end of that cycle, unless it is held. HASH takes a word at edge E when a word is at the head of the buffer, or transfers at E into the empty buffer, and every condition below holds. None of them depends on the word that is taken, since that word may arrive in the same cycle, so a configuration word is held by the same rule as a hit, even where it would produce no event word.
+Every word enters the pipeline through its first register, HASH. HASH takes the word at its own transfer edge when the input buffer is empty, and otherwise takes the word at the head of the buffer. A word is decoded in the cycle after HASH takes it and leaves HASH at the end of that cycle, unless it is held. HASH takes a word at edge E when a word is at the head of the buffer, or transfers at E into the empty buffer, and every condition below holds. None of them depends on the word that is taken, because that word may arrive in the same cycle. A configuration word is therefore held by the same rule as a hit, even where it would produce no event word.
 
 .. list-table::
    :header-rows: 1
@@ -432,11 +432,11 @@ The reservation count holds the words that wait in the event queue and the words
    * - Record write header, first data word of a record write
      - 0
 
-A slot's reservation is added at the edge at which its word leaves HASH. That is the edge after the word was taken, or one edge later for each cycle in which a chain read holds the word. A word that cuts a packet short gives two slots: the cause 4 event, added at the edge after the word was taken, and the word's own slot, added one edge later. A reservation is released five edges after it was added, at the edge at which the slot's words are written into the event queue or moved into the output buffer. A hit whose bucket chains releases two words at that edge and the other two one edge later, with its chained bucket's words. The words of a slot that stay in the queue are counted from the edge of its release.
+A slot's reservation is added at the edge at which its word leaves HASH. That is the edge after the word was taken, or one edge later for each cycle in which a chain read holds the word. A word that cuts a packet short gives two slots. The cause 4 event is added at the edge after the word was taken, and the word's own slot one edge later. A reservation is released five edges after it was added, at the edge at which the slot's words are written into the event queue or moved into the output buffer. A hit whose bucket chains releases two words at that edge and the other two one edge later, with its chained bucket's words. The words of a slot that stay in the queue are counted from the edge of its release.
 
 The queue moves one word into the output buffer at every edge at which the output buffer held fewer than two words, whether ``evt_ready`` is high or not. A new event word goes straight into the output buffer when the queue is empty and the output buffer has room. With ``evt_ready`` held low, the first two event words therefore fill the output buffer, and every later word waits in the queue and stays in the count.
 
-The bound of 24 is the queue's 32 words less four for the word in HASH and four for the word being taken, because neither is counted yet and each can be a hit. A word that cuts a packet short needs five with its cause 4 event, but only a record header or a first data word can be in HASH ahead of it, and those reserve none, so the two words never need more than eight.
+The bound of 24 is the queue's 32 words less four for the word in HASH and four for the word being taken, because neither is counted yet and each can be a hit. A word that cuts a packet short needs five with its cause 4 event. Only a record header or a first data word can be in HASH ahead of it, and those reserve none, so the two words never need more than eight.
 
 ``hit_ready`` is low in a cycle exactly when the input buffer holds two words, once the sweep after a core reset has ended. A word that HASH does not take at its transfer edge is stored in the buffer, so ``hit_ready`` falls just after the edge that stores a second word and rises just after the edge at which HASH takes the head.
 
@@ -479,7 +479,7 @@ The instruction register has 4 bits and captures 0001 in Capture-IR. Test-Logic-
      - 32-bit identification, 0x1D7E006F
    * - MBIST_RUN
      - 1000
-     - 1-bit bypass register; starts memory BIST
+     - 1-bit bypass register (the instruction starts memory BIST)
    * - MBIST_STATUS
      - 1001
      - 16-bit status, captured in Capture-DR
@@ -508,7 +508,7 @@ MBIST_STATUS layout:
      - One for each context SRAM: bank 0 low, bank 0 high, bank 1 low, and so on to bank 3 high
    * - 15:10
      - candidate fails
-     - One for each candidate way from way 0; bits beyond ``WAYS`` read zero
+     - One for each candidate way from way 0. Bits beyond ``WAYS`` read zero
 
 Memory BIST
 -----------
@@ -518,7 +518,9 @@ A run starts when MBIST_RUN becomes the current instruction. The instruction tak
 1. stops admission, so ``hit_ready`` falls once the input buffer is full, and waits until no word is in the pipeline;
 2. runs March C- on every SRAM in parallel, {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}, with all-zero and all-one words, and sets the fail flag of each SRAM that reads a wrong bit;
 3. clears every SRAM and the write-back buffer, as after a core reset, and sets done;
-4. resumes admission. Events already queued leave as usual throughout.
+4. resumes admission.
+
+Events already queued leave as usual throughout the run.
 
 A run takes under 3,000 ``clk`` cycles. Done and the fail flags are cleared only by the next start, so they are undefined from power-up until the first run. The TAP's copy of the fail flags is cleared when the synchronized done falls, so MBIST_STATUS reads zero during a run. The TAP copies the fail flags when its synchronized done rises, and MBIST_STATUS reads that copy, so a core reset cannot change a status read. The flow contexts and the candidate table are zero after a run, and the seeds are kept.
 
@@ -537,7 +539,7 @@ Requests that meet
    * - A flow-start hit right behind a hit of its slot
      - The earlier hit's event carries the old flow tag, the flow-start hit's the new one
    * - Hits on one context bank in many consecutive cycles
-     - Served in order; admission may pause when one bank takes most of the hits over a few dozen cycles (for example 17 of 24), because each bank drains one buffer entry a cycle only while it is not read
+     - Served in order. Admission may pause when one bank takes most of the hits over a few dozen cycles (for example 17 of 24), because each bank drains one buffer entry a cycle only while it is not read
    * - A hit behind a record write to its bucket
      - Reads the new record
    * - A seed write between two hits
@@ -545,7 +547,7 @@ Requests that meet
    * - A hit whose bucket chains
      - Both buckets are judged against the one updated context, and the chained bucket's events follow
    * - Event queue full
-     - Admission pauses; no event is lost
+     - Admission pauses, and no event is lost
    * - A packet cut short while the event queue is full
      - The cause 4 event, then the interrupting word's events, all delivered once ``evt_ready`` drains the queue
    * - A core reset and a memory BIST run

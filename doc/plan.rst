@@ -3,7 +3,7 @@ Straubing-DRE plan
 
 Straubing-DRE resolves rule dependencies for one match-engine cluster of an application-identification processor. It takes one hit per cycle from the match engines, records the hit in the Bloom context of its flow, looks up the rules that the hit can trigger, checks each candidate rule against the flow's history, and sends an event for every rule that fires. Configuration packets arrive in-band on the hit stream. The processor carries four copies of the block.
 
-The block is implemented flat in asap7 as one level, ``dre``, with the top module ``dre``. It runs at 1.1 GHz (909 ps) and holds about 50,000 standard cells and 12 ``fakeram_256x128`` SRAM macros. Everything visible at the ports and in the test access port's registers is specified in *Straubing-DRE interface*, and that document wins wherever this plan disagrees with it. This plan gives the structure behind it and derives the main sizes and margins.
+The block is implemented flat in asap7 as one level, ``dre``, with the top module ``dre``. It runs at 1.1 GHz (909 ps) and holds about 50,000 standard cells and 12 ``fakeram_256x128`` SRAM macros. Everything visible at the ports and in the test access port's registers is specified in *Straubing-DRE interface*, and that document takes precedence wherever the two disagree. This plan gives the structure behind it and derives the main sizes and margins.
 
 Figures in this plan are plan estimates unless they name the run that measured them (see *Straubing-DRE runs*). Figures that rest on the SRAM's Liberty, which has a typical view only, are estimates even after a run.
 
@@ -47,9 +47,9 @@ The context keeps six 32-bit segments (192 bits), six seen bits with 8-bit stamp
 Pipeline
 --------
 
-A hit that transfers on the hit stream at clock edge 0 moves through the stages below, one stage a cycle. The edge column gives the rising edge of ``clk`` at which the stage's registers load, for a hit that finds the input buffer empty. HASH then takes the word straight from the port at its transfer edge, together with its three H3 positions and its bucket index, and nothing else is done with the word in that cycle. The word is decoded from the HASH register in the next cycle, which ends at the ISSUE edge. A word that HASH cannot take at once is written into the input buffer and goes on from there one or more edges later. Nothing stalls after ISSUE, because the SRAMs do not hold their read data. Flow control therefore happens at admission into HASH, which takes a word only when room is left for everything that a word of any type can produce (see `Admission and reservations`_).
+A hit that transfers on the hit stream at clock edge 0 moves through the stages below, one stage a cycle. The edge column gives the rising edge of ``clk`` at which the stage's registers load, for a hit that finds the input buffer empty. In that case HASH takes the word straight from the port at its transfer edge, together with its three H3 positions and its bucket index, and nothing else is done with the word in that cycle. The word is decoded from the HASH register in the next cycle, which ends at the ISSUE edge. A word that HASH cannot take at once is written into the input buffer and goes on from there one or more edges later. Nothing stalls after ISSUE, because the SRAMs do not hold their read data. Flow control therefore happens at admission into HASH, which takes a word only when room is left for everything that a word of any type can produce (see `Admission and reservations`_).
 
-The hit port reaches only the registers in the table below, all of which are placed by the west pins. The decision to admit a word into HASH comes from registers and from the chain read, and never looks at the word that it admits, so ``hit_valid`` reaches the handshake registers only through the arrival and take gates, and ``hit_data`` reaches the HASH registers only through the head select and the H3 functions. Two inputs of that decision come from far off. ``chain`` is decoded from the candidate SRAMs' read data, and ``queue_room`` from the reservation count ``u_event.reserved`` at the east end. Both reach ``take``, and through it the input buffer's count, read pointer and ready and ``u_config.hash_valid``. ``chain`` also reaches the hold multiplexers of every HASH register. Both paths have their own budget (see `Timing budgets`_).
+The hit port reaches only the registers in the table below, all of which are placed by the west pins. The decision to admit a word into HASH comes from registers and from the chain read and never looks at the word that it admits. ``hit_valid`` therefore reaches the handshake registers only through the arrival and take gates, and ``hit_data`` reaches the HASH registers only through the head select and the H3 functions. Two inputs of that decision come from far off. ``chain`` is decoded from the candidate SRAMs' read data, and ``queue_room`` from the reservation count ``u_event.reserved`` at the east end. Both reach ``take`` and, through it, the input buffer's count, read pointer and ready and ``u_config.hash_valid``. ``chain`` also reaches the hold multiplexers of every HASH register. Both paths have their own budget (see `Timing budgets`_).
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +116,9 @@ The hit port reaches only the registers in the table below, all of which are pla
 Latency
 ~~~~~~~
 
-Latency is counted from the edge at which the hit transfers on the hit stream to the edge at which an event word transfers on the event stream, because the flow-action block's window closes on what it has taken, not on what it has been offered. The SRAMs sample their pins at edge 1 and give read data 218 ps later, which READ captures at edge 2. The context is merged at edge 3, the bit selects load at 4 and the fire vector at 5. At edge 6 the first word of the hit is written into OUT directly when the queue is empty, so ``evt_valid`` is high with it from edge 6, and it transfers at edge 7. That is the first event word's latency of 7 cycles.
+Latency is counted from the edge at which the hit transfers on the hit stream to the edge at which an event word transfers on the event stream, because the flow-action block's window closes on what it has taken, not on what it has been offered. The SRAMs sample their pins at edge 1 and give read data 218 ps later, which READ captures at edge 2. The context is merged at edge 3, the bit selects load at 4 and the fire vector at 5. At edge 6 the first word of the hit is written into OUT directly when the queue is empty, so ``evt_valid`` is high with it from edge 6, and it transfers at edge 7. The first event word therefore has a latency of 7 cycles.
 
-A bucket gives at most two words, because at most six ways fire at three rules a word. A chained bucket is read one cycle behind the hit's own bucket (see `Chain read`_) and gives at most two more. OUT presents one word a cycle, so in the worst case, with every record of a bucket and of its chained bucket firing and no other traffic, the words are presented at edges 6, 7, 8 and 9 and transfer at edges 7, 8, 9 and 10. The bound of 10 cycles is met with no cycle to spare.
+A bucket gives at most two words, because at most six ways fire at three rules a word. A chained bucket is read one cycle behind the hit's own bucket (see `Chain read`_) and gives at most two more. OUT presents one word a cycle. In the worst case, with every record of a bucket and of its chained bucket firing and no other traffic, the words are therefore presented at edges 6, 7, 8 and 9 and transfer at edges 7, 8, 9 and 10. The bound of 10 cycles is met with no cycle to spare.
 
 The bound holds for a hit that finds the input buffer empty, which is always the case without contention. Behind a chained bucket or a cut-short packet in continuous traffic, one word stays in the input buffer, and each later hit enters HASH one edge after its transfer until the traffic pauses. Because HASH takes its word from the port, only the head select and the hash of that word share the input budget, and the decode has the whole ISSUE cycle (see `Timing budgets`_). No stage may be added between MERGE and OUT, and a bucket is followed to one chained bucket at most. The chained bucket's own chain bits are ignored.
 
@@ -145,7 +145,7 @@ Each merge result is written into the write-back buffer one edge after MERGE, in
 Write-back buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A hit reserves one buffer entry at admission. A bank that is read at every ISSUE edge cannot be written, so during a run of hits on one bank each hit of the run holds its own entry. With 16 entries, two are left for the other banks' dirty entries, which drain at one write a bank in every cycle. Admission therefore stops only after about 14 hits in a row on one bank. Counting only runs of 14 in a row gives (1/4)^13, about 1.5 x 10^-8 a hit, but a burst that gives one bank most of the hits (for example 17 of 24) fills the buffer too. A cycle model of the buffer with uniform random slots gave about one held cycle per 10^6 hits, so the workload run measures 100% on most seeds and 99.97% on a few (see *Straubing-DRE interface*, Throughput and latency). An 8-entry buffer, by comparison, stops after about six in a row, which random traffic gives about once in 1,000 hits.
+A hit reserves one buffer entry at admission. A bank that is read at every ISSUE edge cannot be written, so during a run of hits on one bank each hit of the run holds its own entry. With 16 entries, two are left for the other banks' dirty entries, which drain at one write a bank in every cycle. Admission therefore stops only after about 14 hits in a row on one bank. Runs of 14 in a row alone have a probability of (1/4)^13, about 1.5 x 10^-8 a hit. A burst that gives one bank most of the hits (for example 17 of 24) also fills the buffer. A cycle model of the buffer with uniform random slots gave about one held cycle per 10^6 hits, so the workload run measures 100% on most seeds and 99.97% on a few (see *Straubing-DRE interface*, Throughput and latency). An 8-entry buffer, by comparison, stops after about six in a row, which random traffic gives about once in 1,000 hits.
 
 Chain read
 ~~~~~~~~~~
@@ -164,11 +164,11 @@ Every packet is answered by one event, after its write, in stream order with the
 Admission and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slot reserves queue words when it leaves HASH decoded, at its ISSUE edge. A hit reserves four (two for its bucket and two for a chained bucket), the last word of a packet and any word in error one, and a record header or a record's first data word none. A cause 4 error is a slot of its own with its own one-word reservation, and the interrupting word is decoded behind it with the reservation of its own kind (four words for a hit). Every slot therefore produces at most the words that it reserved, so a packet cut short next to a full queue loses no event. A hit's queue reservation is released when its words are written at QUEUE, from its ISSUE edge to the fifth edge after it, or the sixth with a chained bucket. The reservation count also holds the words that wait in the queue.
+Each slot reserves queue words when it leaves HASH decoded, at its ISSUE edge. A hit reserves four words (two for its bucket and two for a chained bucket). The last word of a packet and any word in error reserve one, and a record header or a record's first data word reserves none. A cause 4 error is a slot of its own with its own one-word reservation, and the interrupting word is decoded behind it with the reservation of its own kind (four words for a hit). Every slot therefore produces at most the words that it reserved, so a packet cut short next to a full queue loses no event. A hit's queue reservation is held from its ISSUE edge until its words are written at QUEUE, at the fifth edge after ISSUE, or the sixth with a chained bucket. The reservation count also holds the words that wait in the queue.
 
 HASH admits a word without looking at it, because the word may come straight from the port. Its type is known only a cycle later, so admission must leave room for the worst case. When HASH admits a word at an edge, neither that word nor the word then in HASH is in the count yet, and each can reserve up to four words. A word that cuts a packet needs five with its cause 4 event, but only a record header or a record's first data word can leave a packet open, and those reserve none. HASH therefore admits a word, of any type, only while the registered count is at most 32 - 2 x 4 = 24 and the write-back buffer has room for a hit (see `Write-back buffer depth`_). HASH also admits nothing while memory BIST holds admission, while a chain read holds HASH, or while HASH holds a word that cuts a packet for its second decode. Each of these conditions comes from a register or from the chain read, so ``hit_valid`` and ``hit_data`` never reach admission.
 
-At one hit a cycle the count holds at most five hits (ISSUE to JUDGE), which is 5 x 4 = 20 words, so the rule leaves room for four more words in the queue. The word in HASH and the admitted word take at most eight, and the output buffer holds two more, so at most 30 words are in flight between admission and the port. The queue has 32, so reservations alone never hold a hit while ``evt_ready`` stays high. Only words that pile up in the queue can, when the hits give more than one word a cycle. QUEUE can write two words in a cycle and OUT takes one, so sustained back-pressure on the event stream reaches ``hit_ready`` through admission and the input buffer, and no word is lost. A configuration word is held by the same rule as a hit, so near a full queue it waits in the input buffer where a rule decoded by type would have admitted it. This costs cycles only while back-pressure or a full write-back buffer already holds the hits.
+At one hit a cycle the count holds at most five hits (ISSUE to JUDGE), which is 5 x 4 = 20 words, so the rule leaves room for four more words in the queue. The word in HASH and the admitted word take at most eight, and the output buffer holds two more, so at most 30 words are in flight between admission and the port. The queue has 32, so reservations alone never hold a hit while ``evt_ready`` stays high. A hit can be held only by words that pile up in the queue when the hits give more than one word a cycle. QUEUE can write two words in a cycle and OUT takes one, so sustained back-pressure on the event stream reaches ``hit_ready`` through admission and the input buffer, and no word is lost. A configuration word is held by the same rule as a hit, so near a full queue it waits in the input buffer where a rule decoded by type would have admitted it. This costs cycles only while back-pressure or a full write-back buffer already holds the hits.
 
 Throughput
 ~~~~~~~~~~
@@ -291,7 +291,7 @@ Modes
      - ``scan_en`` = 0, ``test_mode`` = 0, memory BIST select = 1
      - ``clk`` 909 ps, ``tck`` 20 ns
 
-The memory BIST select leaves the engine through one buffer for each SRAM, ``u_mbist.g_ram[*].u_sel_buf``, whose outputs are the pins held at 1 in ``mbist``. The select is left free in ``func``, because it also switches there: it rises for the sweep after every core reset and for a BIST run, and falls when either ends. It switches at the same edge as the engine's SRAM enables, so the SRAMs sample the new select at the next edge, together with the first access on the new side of the multiplexers. Both directions, and every path through the multiplexers, are therefore timed at 909 ps in ``func``. Holding it at 1 in ``mbist`` keeps that mode to the engine's own accesses.
+The memory BIST select leaves the engine through one buffer for each SRAM, ``u_mbist.g_ram[*].u_sel_buf``, whose outputs are the pins held at 1 in ``mbist``. The select is left free in ``func`` because it also switches there. It rises for the sweep after every core reset and for a BIST run, and falls when either ends. It switches at the same edge as the engine's SRAM enables, so the SRAMs sample the new select at the next edge, together with the first access on the new side of the multiplexers. Both directions, and every path through the multiplexers, are therefore timed at 909 ps in ``func``. Holding it at 1 in ``mbist`` keeps that mode to the engine's own accesses.
 
 Design for test
 ---------------
@@ -410,12 +410,12 @@ A fifth way adds a thirteenth macro, which stands alone at the east end with a s
      - 338.08 um
      - at least 11,198 um2
 
-One more way adds one SRAM and one way of the verifier, which the plan expects to be far less than the 3,600 to 5,200 um2 of added cells that the row would need. At five or six ways the row is therefore wider than the core that 54% gives, so a way count above 4 is chosen only with a floorplan derived for it, for example with the candidate macros turned into a column at the east end.
+One more way adds one SRAM and one way of the verifier, which the plan expects to be far less than the 3,600 to 5,200 um2 of added cells that the row would need. At five or six ways the row is therefore wider than the core that 54% gives. Choose a way count above 4 only with a floorplan derived for it, for example with the candidate macros turned into a column at the east end.
 
 Power grid
 ----------
 
-The supply enters only at VDD and VSS bumps on a 50 um staggered array over the block. The rows are 50 um apart, each row is offset by 25 um from the next, and VDD and VSS alternate along each row, so each net has one bump in every 5,000 um2. The bumps are placed by script at the array positions as 16 um landing pads on M9, each drawn as four fingers of 1.6 um, 4 um apart, since the rules allow M9 no wider than 2 um (M9.W.5, broken by run r05's 16 um straps and pads). The IR analysis is fed only at the pads. The grid has these levels:
+The supply enters only at VDD and VSS bumps on a 50 um staggered array over the block. The rows are 50 um apart, each row is offset by 25 um from the next, and VDD and VSS alternate along each row, so each net has one bump in every 5,000 um2. A script places the bumps at the array positions as 16 um landing pads on M9. Each pad is drawn as four fingers of 1.6 um, 4 um apart, because the rules allow M9 no wider than 2 um (M9.W.5, broken by run r05's 16 um straps and pads). The IR analysis is fed only at the pads. The grid has these levels:
 
 * M1 and M2 rails along the rows;
 * M5 and M6 straps over the logic, and over each macro a macro grid that joins the SRAM's M4 supply rails from M5;
@@ -424,7 +424,7 @@ The supply enters only at VDD and VSS bumps on a 50 um staggered array over the 
 Drop budget
 ~~~~~~~~~~~
 
-The limit is a static drop of 3% per net at 1.25 times the peak workload's power. Static drop is linear in current, so the sign-off limit is 2.4% at the workload's own power, 16.8 mV at the typical corner's 0.7 V. The grid is designed for 2.0% (14.0 mV) to leave 0.4% for uneven current and the approximations below, and the design target is split by level:
+The limit is a static drop of 3% per net at 1.25 times the peak workload's power. Static drop is linear in current, so the sign-off limit is 2.4% at the workload's own power, 16.8 mV at the typical corner's 0.7 V. The grid is designed for 2.0% (14.0 mV) to leave 0.4% for uneven current and the approximations below. The design target is split by level:
 
 .. list-table::
    :header-rows: 1
@@ -446,20 +446,20 @@ The limit is a static drop of 3% per net at 1.25 times the peak workload's power
      - 2.0%
      - 14.0 mV
 
-Every macro must count as active at no less than 2.8 mW. The kit's Liberty gives a clocked macro 1.345 pJ a clock edge and 0.13 mW of leakage, which is 2 x 1.345 pJ x 1.1 GHz + 0.13 mW = 3.09 mW, so the twelve macros count 37.1 mW and the grid is sized for that. Sign-off adds ``power.macro_mw`` on top of the Liberty figure, so it is set only if clock gating takes a macro below 2.8 mW. The macro power is an estimate, because the Liberty is a typical view only.
+Every macro must count as active at no less than 2.8 mW. The kit's Liberty gives a clocked macro 1.345 pJ a clock edge and 0.13 mW of leakage, which is 2 x 1.345 pJ x 1.1 GHz + 0.13 mW = 3.09 mW. The twelve macros therefore count 37.1 mW, and the grid is sized for that figure. Sign-off adds ``power.macro_mw`` on top of the Liberty figure, so it is set only if clock gating takes a macro below 2.8 mW. The macro power is an estimate, because the Liberty is a typical view only.
 
 The macro row draws 37.1 mW over 16,854 um2, which is 2.2 W/mm2 or a current density of j = 3.14 x 10^-6 A/um2 at 0.7 V. The derivation takes that density everywhere, so it holds while the logic draws no more than 2.2 W/mm2 over its band (about 39 mW at the estimated outline). The logic's power is not known until the first power report on the placed design, and the pitches are checked again then.
 
 Grid pitches
 ~~~~~~~~~~~~
 
-Sheet resistances are taken from the platform's layer resistances at each layer's minimum width: 0.46 ohm/sq on M5, 0.38 on M6, 0.40 on M7, and 0.40 on M8 and M9, which the platform leaves without a value and sign-off takes as 10 ohm/um at 0.04 um. A mesh of straps of width w at pitch p (from one strap of a net to the next of the same net) acts as a sheet of R x p / w in the straps' direction.
+Sheet resistances are taken from the platform's layer resistances at each layer's minimum width. They are 0.46 ohm/sq on M5, 0.38 on M6 and 0.40 on M7. The platform gives M8 and M9 no value, and sign-off takes them as 10 ohm/um at 0.04 um, which is 0.40 ohm/sq. A mesh of straps of width w at pitch p (from one strap of a net to the next of the same net) acts as a sheet of R x p / w in the straps' direction.
 
-*Bumps into M8 and M9.* Each bump of a net feeds 5,000 um2, a circle of radius b = 39.9 um, which is I = j x 5,000 um2 = 15.7 mA. The pad is taken as a circle of equal area, a = 9.0 um. The drop from the pad's edge to the edge of its area is
+*Bumps into M8 and M9.* Each bump of a net feeds 5,000 um2, taken as a circle of radius b = 39.9 um, and carries I = j x 5,000 um2 = 15.7 mA. The pad is taken as a circle of equal area, a = 9.0 um. The drop from the pad's edge to the edge of its area is
 
    dV = I x R_mesh / (2 pi) x (ln(b/a) - (1 - a^2/b^2) / 2) = I x R_mesh x 0.161
 
-so 4.9 mV needs R_mesh of at most 1.94 ohm/sq, or p / w at most 4.8. Straps of 2.0 um at 9.6 um for each net give 4.85 mV. The M9 straps of one net stop short of the other net's pads. On M9 the flow draws four 1.6 um fingers of a net under each bump column and two of the other net halfway between columns; sign-off's drop on run r05's 16 um M9 straps was 1.08%, and the fingers have not yet been through a sign-off drop analysis.
+so 4.9 mV needs R_mesh of at most 1.94 ohm/sq, or p / w at most 4.8. Straps of 2.0 um at 9.6 um for each net give 4.85 mV. The M9 straps of one net stop short of the other net's pads. On M9 the flow draws four 1.6 um fingers of a net under each bump column and two of the other net halfway between columns. Sign-off measured a drop of 1.08% on run r05's 16 um M9 straps, and the fingers have not yet been through a sign-off drop analysis.
 
 *M5 to M7.* Each strap level is fed by the level above at the crossings, and a strap of width w collecting a stripe of its pitch p between feed points L apart drops j x R x (p / w) x L^2 / 8. M7 is fed by M8 every 9.6 um, M6 by M7 every 20 um and M5 by M6 every 8 um.
 
@@ -587,12 +587,12 @@ The one-cycle loop at MERGE gets the full 909 - 27 = 882 ps less its own flip-fl
 RTL freeze
 ----------
 
-The RTL is frozen at commit 197a641 with ``WAYS`` = 4. Synthesis of the frozen RTL gives 52,221 standard cells and 7,279 um2 of cell area, and 54% utilization then gives the core of 298.944 x 149.580 um and the die of 307.584 x 158.220 um derived under Outline. The way count was chosen at the first synthesis, as recorded in run r01.
+The RTL is frozen at commit 197a641 with ``WAYS`` = 4. Synthesis of the frozen RTL gave 52,221 standard cells and 7,279 um2 of cell area, and 54% utilization then gave a core of 298.944 x 149.580 um and a die of 307.584 x 158.220 um. From run r08 on, the outline is fixed in numbers (see `Outline`_). The way count was chosen at the first synthesis, as recorded in run r01.
 
 A first freeze at commit 6273822 (51,456 cells, core 298.458 x 149.310 um) was followed by four changes, each named with its reason in its commit: the fixes of review cases 1 and 2 and of the restarted memory BIST run's early ``hit_ready`` (see *Straubing-DRE design review*), and two changes that the clock tree's timing report asked for, which took the seed rows off their clock gates and decode a seed write from the input buffer only. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. Coverage runs in CI from the freeze on.
 
-One change has followed the freeze. The func timing report of run r04 at global route put the worst setup path at -102.4 ps, from the hit port through the admission decode into the input buffer's ready and count registers, so commit c72b0af decodes room, admission and the reservation flat from the head word. Synthesis of that commit gives 52,201 standard cells and 7,276.0 um2 at the floorplan (run r05), which leaves the core and die unchanged at 53.96% utilization.
+The first change after the freeze came from the func timing report of run r04 at global route, which put the worst setup path at -102.4 ps from the hit port through the admission decode into the input buffer's ready and count registers. Commit c72b0af therefore decodes room, admission and the reservation flat from the head word. Synthesis of that commit gives 52,201 standard cells and 7,276.0 um2 at the floorplan (run r05), which leaves the core and die unchanged at 53.96% utilization.
 
 Two more changes follow from the func timing of run r05 at SS on extracted parasitics after routing. The memory BIST engine's select, enables, address and write data came from one register each, so that the select reached the 1,656 multiplexers in front of all twelve SRAMs through a single buffer tree (-169.8 ps into ``u_ctx_b1_hi.u_macro/wd_in[83]``). Each SRAM now has its own copy of these registers in ``u_mbist.g_ram[*]``, kept apart in synthesis by the flow's hook (flow/synth_keep.tcl), and each copy drives its SRAM's multiplexers through its own buffer ``u_mbist.g_ram[*].u_sel_buf``, whose output is the pin held at 1 in ``mbist``. Synthesis with this change and an AND-OR select of the reservation counter's three sums gave 53,092 standard cells and 7,369.4 um2 at the floorplan, and 54% utilization then gave a core of 299.538 x 149.850 um (53.97%) in place of 298.944 x 149.580 um (run r06, to placement). The AND-OR select was taken out again, since the reservation path still ended in one shared sum and missed setup by 11.8 ps after placement repair. Synthesis of the head RTL without it (commit ea5d7f6, run r07) gives 53,107 standard cells, and the flow derives from it at 54% the core of 299.538 x 149.850 um (53.97%) and the die of 308.178 x 158.490 um, which replace the outline above from run r07 on.
 
-A further change follows from the sign-off of run r05e at SS, whose worst setup path (-152.1 ps) ran from ``hit_data[53]`` through the admission decode into ``u_event.reserved[5]``, ahead of the hit port's paths into ``u_input.count`` and the configuration registers. HASH now loads the word as it arrives and decodes it a cycle later, and admission is decided from registers and the chain read (see `Pipeline`_ and `Admission and reservations`_), so the port reaches only registers at the west edge. This change has not been synthesized yet, so the cell figures above are those of commit ea5d7f6.
+A further change follows from the sign-off of run r05e at SS, whose worst setup path (-152.1 ps) ran from ``hit_data[53]`` through the admission decode into ``u_event.reserved[5]``, ahead of the hit port's paths into ``u_input.count`` and the configuration registers. HASH now loads the word as it arrives and decodes it a cycle later, and admission is decided from registers and the chain read (see `Pipeline`_ and `Admission and reservations`_), so the port reaches only registers at the west edge. Synthesis of this change (commit 2d3b47e, runs r09 and r10) gives 53,011 standard cells and 53.91% utilization in the fixed outline.
