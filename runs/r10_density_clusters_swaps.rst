@@ -145,3 +145,74 @@ The eco stage swapped threshold flavours on the routed database, on the route st
    eco: setup -0.9 ps, hold -23.1 ps, 7 slew or capacitance misses after the swaps
 
 No net changed its pins, so no wire was touched. SLVT rose from 1.4% to 4.6% of the cells. A third round found no cell left to swap on the three failing paths. Hold (-23.1 ps) and the seven slew misses need new or larger cells, and so the router again, which this stage does not run.
+
+Sign-off
+--------
+
+The eco database was filled and streamed (run r10's ``6_final``), and the whole sign-off run judged it from the checkout at commit db8ca8d, with ``--record``:
+
+::
+
+   SIGNOFF OPEN dre (not signed off): 25 passed; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run r10
+     - Run r08 (no eco stage)
+   * - setup, SS
+     - pass: +2.3 ps func (``u_context.drain_select[23]`` into ``u_ctx_b1_lo.u_macro/wd_in[103]``), +8.3 ps mbist, +750.3 ps shift
+     - -125.0 ps func, -52.0 ps mbist
+   * - setup, TT and FF
+     - +129.0 ps and +188.9 ps
+     - +84.4 ps at TT
+   * - hold
+     - -23.1 ps FF (121 endpoints), -11.3 ps TT (10), +3.6 ps SS, worst ``u_mbist.g_ram[8].bus_addr_q[5]`` into ``u_cand_w0.u_macro/addr_in[5]``
+     - -48.2 ps FF (200 endpoints), -53.6 ps SS
+   * - electrical
+     - 7 pins over 0.32 ns at SS and FF, worst 0.334 ns at ``_83789_/A1``
+     - 16 pins, worst 0.332 ns
+   * - clocks
+     - clock pin slew at TT 64.1 ps against 60 ps, 4 of 9,663 pins (``u_context.read_mask[15]``); skew 63.3 ps, port skew 28.1 ps, mean latency 384.5 ps at SS
+     - 141.4 ps, 1,030 pins; skew 74.6 ps
+   * - drc, routing, lvs, equiv, gatesim, crossings, rtl, bench, coverage, mutants
+     - pass (coverage 100% of lines, 99.63% of branches; mutants 30 of 30 and 20 of 20)
+     - pass, drc aside
+   * - ir at the workload's power
+     - 1.103% VDD, 1.131% VSS (estimate)
+     - 1.076%, 1.122%
+   * - power at TT
+     - 61.42 mW, 38.24 mW in the SRAMs (estimate)
+     - 59.35 mW
+   * - goals
+     - pass (hit rate 100%, latency 7 cycles, die 48,878 um2, SRAM power 38.24 mW)
+     - pass
+
+runs/r10_timing.rst lists the worst path of every group by mode, corner and check (written by scripts/timing_excerpt.py from this run's reports), including the clock crossings' maximum-delay paths. The port budget paths of SS and FF are in the flow's own ``6_final`` mode reports.
+
+The static drop maps of this run, drawn by scripts/ir_map.py from sign-off's per-instance voltages, put the worst drop at the SRAM clock buffers in the channels at the north edge (``sram_clkbuf_6_b`` on VDD, ``sram_clkbuf_2_b`` on VSS), farthest from the pads:
+
+.. image:: img/r10_ir_VDD.png
+.. image:: img/r10_ir_VSS.png
+
+At 1.25 times the workload's power the static drop scales to 1.38% on VDD and 1.41% on VSS, against 3% (estimate, linear in the current since the supplies are ideal at the pads).
+
+Memory BIST and the TAP on the final netlist, from sign-off's gate-level runs of run r10 (``gatesim/final``):
+
+::
+
+   run.test=mbist,seed=8 (seed1):  [3918] mbist: passing run: admission held 2780 cycles, run ended 2845 cycles after the start
+                                   BENCH PASS
+   run.test=mbist_fault,seed=9,sram_fault=u_cand_w2 (seed1):
+                                   [1280] mbist_fault: memory BIST run with a stuck bit; instruction changed to MBIST_STATUS during the run
+                                   [4367] mbist_fault: faulty run: admission held 2780 cycles, run ended 2845 cycles after the start
+                                   BENCH PASS
+   run.test=tap,seed=7 (seed1):    BENCH PASS
+
+The testbench checks the MBIST_STATUS fail flag of the faulty SRAM against its model, so a BENCH PASS of the fault run means the stuck bit was reported. The project's own scripts pass on the final database: four-state after reset on the RTL and on the netlist, scan shift through all 16 chains (598 to 599 flops, 0 errors) and SLVT at 4.56% of the standard cells. ``make views`` built and read back every view of the final database (runs/r10_bumps.txt is its bump map).
+
+What is open
+------------
+
+Hold misses at FF and TT and the seven slew misses need new or larger cells after routing. The eco stage's buffered version stopped in its own detailed route with DRT-1231 on run r08 (first 20% of an iteration clean, then a kept pin without an access point), and a version that kept every net's guides stopped at once with the same error. The hold miss is an SRAM address input clocked 68 ps late after routing, so the next fix is in the SRAM branch step (no delay buffer where hold at the SRAM's pins is short) and a larger hold margin at the SRAM inputs only. The four clock pins over 60 ps sit on one leaf of the context read registers. A whole ``make signoff`` from a clean checkout was not run; this run went stage by stage in one build folder, taking synthesis, floorplan and grid from run r09. Stage times and peaks: placement 519 s (2.5 GB), clock tree 677 s (2.9 GB), global route 393 s (2.9 GB), detailed route 9,864 s (33.6 GB), eco 614 s (4.3 GB), fill and extraction 373 s (3.4 GB) before the stream, sign-off 25 minutes at 11 cores.

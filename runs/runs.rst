@@ -95,3 +95,11 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0
      - not routed
      - 53,011 cells synthesized (53.91% of the fixed core), 61,688 cells at global route
+   * - r10
+     - detailed route with no violations (160 min at 11 threads, 33.6 GB), eco by threshold swaps, fill, GDS and the whole sign-off run: SIGNOFF OPEN, setup passes, hold, clock pin slew and electrical open (head RTL 2d3b47e, placement density 0.60, clusters of 16 within 40 um)
+     - -0.5 at global route, -108.4 routed, +2.3 at sign-off after the eco stage (func/SS)
+     - -7,509.5 routed, 0 at sign-off
+     - -23.1 at sign-off (FF, 121 endpoints)
+     - 0
+     - 0 by the router (20,225 after the first iteration)
+     - 26,291 um2 with macros after the eco stage (59% utilization), 61,519 cells

@@ -2,27 +2,27 @@
 
 Straubing-DRE is the rule dependency resolver of an application-identification processor, one of four in the chip, one per match-engine cluster. It takes one hit per cycle on a 64-bit valid/ready stream, records the hit in a 256-bit Bloom context of its flow (1,024 flows in eight SRAMs), reads the hit's candidate bucket from four more SRAMs, checks each candidate rule against the flow's history and sends the rules that fire on a 64-bit event stream. Configuration packets travel in-band on the hit stream. The block is a flat ASAP7 design at 1.1 GHz with about 50,000 standard cells and 12 `fakeram_256x128` macros, with full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r08: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge](runs/img/r08_route.png)
+![Routed layout of run r10: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge](runs/img/r10_route.png)
 
-The block is **not signed off**. Run r08 took the head RTL of commit ea5d7f6 on the fixed 2:1 outline through placement, the clock trees (with the gated and SRAM branches balanced to the mean register arrival), global and detailed routing (no router violations), fill and GDS, and the whole sign-off run judged the routed database without an eco stage. 24 checks pass, among them drc (the 1.6 um M9 fingers), routing, lvs, equiv, gatesim on both netlists, crossings, ir, power and the outline goal. Slack (setup -125.0 ps at SS, hold -53.6 ps), electrical (16 pins over the slew limit) and clocks (clock pin slew at TT) stay open in `signoff/pending`. The eco stage's incremental route of run r08 was stopped (see runs/r08_outline_tree_eco.rst). The RTL at the head (commit 2d3b47e) decodes the hit word behind the HASH register, so that the hit port reaches only registers by the west pins; run r09 took it to global routing only (-35.5 ps against -75.0 ps for run r08 at that stage), so the routed run is one RTL change behind the head. Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+The block is **not signed off**. Run r10 took the head RTL (commit 2d3b47e, the hit decoded behind the HASH register) on the fixed 2:1 outline through placement, the clock trees, global and detailed routing (no router violations), an eco stage that swaps threshold flavours only, fill and GDS. The whole sign-off run on its final database gave SIGNOFF OPEN with 25 checks passed, setup among them in every mode and corner (+2.3 ps at SS), and drc, routing, lvs, equiv, gatesim on both netlists, crossings, ir, power and the outline goal. Open in `signoff/pending`: hold (-23.1 ps at FF into an SRAM address pin, 121 endpoints), electrical (7 pins over the slew limit, worst 0.334 ns) and clocks (4 clock pins at up to 64.1 ps of slew at TT against 60 ps). These need new or larger cells after routing, and the detailed router, restarted on the routed wires for them, stops with DRT-1231. Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | -125.0 ps in func (SRAM write data behind a hold buffer), -52.0 ps in mbist (hit port); +84.4 ps at TT | r08 sign-off, ea5d7f6 RTL |
-| Hold at FF | WNS >= 0 | -48.2 ps, 200 endpoints (-53.6 ps at SS) | r08 sign-off, ea5d7f6 RTL |
-| Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r08 sign-off and head RTL |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +2.3 ps in func, +8.3 ps in mbist; +129.0 ps at TT, +188.9 ps at FF | r10 sign-off, 2d3b47e RTL |
+| Hold at FF | WNS >= 0 | -23.1 ps, 121 endpoints (-11.3 ps at TT, +3.6 ps at SS); open | r10 sign-off |
+| Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r10 sign-off and head RTL |
 | Hit-to-event latency | 10 cycles at most | 7 in the workload, transfer to transfer; 7 to 10 when a bucket and its chained bucket all fire; 11 for a four-word hit that cuts a configuration packet short (open, `latency_cut_packet`) | `+test=workload`, `+test=chain`, `+test=config`, head RTL |
-| SLVT share | 35% of instances at most | 2.36% of the final database's standard cells (scripts/vt_share.tcl) | r08 final |
-| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.076% on VDD, 1.122% on VSS at the workload's power (1.35% and 1.40% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r08 sign-off |
-| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 59.35 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r08 sign-off |
-| Utilization at the floorplan | 54% | 53.95% (head RTL: 53.91%) | r08, r09 |
-| Outline | 2:1, long east-west; die 48,600 to 48,900 um2 | die 312.660 x 156.330 um (48,878 um2), core 304.020 x 147.690 um | r08 sign-off goals |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, r08 sign-off and head RTL |
-| Coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | sign-off coverage, r08 sign-off and head RTL |
+| SLVT share | 35% of instances at most | 4.56% of the final database's standard cells (scripts/vt_share.tcl) | r10 final |
+| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.103% on VDD, 1.131% on VSS at the workload's power (1.38% and 1.41% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r10 sign-off |
+| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.42 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r10 sign-off |
+| Utilization at the floorplan | 54% | 53.91% | r10 |
+| Outline | 2:1, long east-west; die 48,600 to 48,900 um2 | die 312.660 x 156.330 um (48,878 um2), core 304.020 x 147.690 um | r10 sign-off goals |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, r10 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | sign-off coverage, r10 sign-off |
 
 Open items stand in `signoff/pending` with their figures. The memory BIST test reads MBIST_STATUS long after a core reset has aborted a run, which catches the mutant that held `u_mbist.run_active_q` at 1 in its reset branch.
 
-Detailed routing of this design takes 147 minutes at 11 threads and 34.0 GB (run r08), so two routing sessions do not fit on a 48 GB machine at once. A whole `make signoff` from a clean checkout has not yet been run in one go.
+Detailed routing of this design takes 160 minutes at 11 threads and 33.6 GB (run r10), so two routing sessions do not fit on a 48 GB machine at once. The stages of run r10 from placement to the end of sign-off add up to about 4 hours, run one at a time in one build folder. A whole `make signoff` from a clean checkout has not yet been run in one go.
 
 ## Using the repository
 
@@ -34,11 +34,11 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 | `make place` | Synthesis, floorplan, power grid, scan insertion and placement into `build/dre/` |
 | `make ci` | What CI runs after `make test`: sign-off of the sources and mutants, the flow through placement, the early sign-off and the floorplan check |
 | `make route` | The clock trees, global routing and detailed routing; `DRT_END_ITER=N` stops the router after N iterations for a first look at a dirty layout |
-| `make eco` | Repairs setup at SS on the route stage's parasitics by threshold swaps alone, which keep every routed wire, and fails if a swap moved a pin; hold and slew misses are reported, not repaired |
+| `make eco` | Repairs setup at SS, and the drivers of slew and capacitance misses, on the route stage's parasitics by threshold swaps alone, which keep every routed wire, and fails if a swap moved a pin; hold misses are reported, not repaired |
 | `make signoff` | The whole flow to GDS, the whole sign-off run and the project's own checks |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script; `make views-selftest` then shows that each read-back refuses a damaged view |
 
-The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, and `scripts/clock_skew.tcl` for the clock arrival spread by branch) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r08's final database), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
+The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r10's final database), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
 
 ## Documents
 
