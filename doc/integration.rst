@@ -3,7 +3,7 @@ Straubing-DRE integration notes
 
 Straubing-DRE is the rule dependency resolver of one match-engine cluster, and the processor places four copies of it. Each copy is a flat asap7 block with its own core clock domain, its own test access port and its own power bumps. It takes hits from the match engines adjacent on its west edge and sends events to the flow-action block farther east. The ports and their behaviour are specified in *Straubing-DRE interface*, and the structure, floorplan and grid in *Straubing-DRE plan*. These notes give what you need to place, connect, time and test the block.
 
-The views described here are those of run r05e, the routed database after the eco stage, whose RTL is that of run r05 (see *Straubing-DRE runs*). The block is not signed off (see `Open items`_). Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
+The views described here are those of run r10, the routed database after the eco stage, built from the RTL at the head of the repository (commit 2d3b47e, see *Straubing-DRE runs*). The block is not signed off (see `Open items`_). Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
 
 Views
 -----
@@ -12,9 +12,9 @@ Views
 
 ::
 
-   make views DRE_BUILD=DIR -o DIR/6_final.gds RUN_NAME=r05e
+   make views DRE_BUILD=DIR -o DIR/6_final.gds RUN_NAME=r10
 
-The views take about nine minutes with two sessions of one thread at a time (``FLOW_THREADS=2``), most of it in reading the parasitics of the routed block.
+The views take about six minutes with two sessions of one thread at a time (``FLOW_THREADS=2``), most of it in reading the parasitics of the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +22,13 @@ The views take about nine minutes with two sessions of one thread at a time (``F
 
    * - View
      - Contents
-     - Size, run r05e
+     - Size, run r10
    * - ``dre.gds``
      - Layout of the block. The SRAM cells are empty, because the kit's ``fakeram_256x128`` has an abstract only
-     - 112 MB
+     - 110 MB
    * - ``dre.lef``
      - Abstract of macro ``dre``: signal pins, supply pads and obstructions (see `Outline and keep-outs`_)
-     - 37 kB
+     - 41 kB
    * - ``dre_slow.lib``, ``dre_typical.lib``, ``dre_fast.lib``
      - Timing models in ``func`` at SS, TT and FF (see `Timing models`_)
      - 143 kB each
@@ -40,7 +40,7 @@ The views take about nine minutes with two sessions of one thread at a time (``F
      - 145 MB
    * - ``dre_func.sdc``, ``dre_shift.sdc``, ``dre_mbist.sdc``
      - Constraints of each mode, every value resolved (see `Constraints`_)
-     - 75 to 79 kB each
+     - 75 to 78 kB each
    * - ``dre_bumps.txt``
      - Bump map: bump, net and pad centre in um
      - 1 kB
@@ -62,26 +62,26 @@ Each view is read back by script, and ``make views`` fails on any error:
 Outline and keep-outs
 ---------------------
 
-The outline of run r05e, from the floorplan report of the views:
+The outline of run r10, from the floorplan report of the views:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run r05e
+     - Run r10
    * - Die
-     - 307.584 x 158.220 um
+     - 312.660 x 156.330 um
    * - Core
-     - 298.944 x 149.580 um, 4.32 um inside the die on every side
+     - 304.020 x 147.690 um, 4.32 um inside the die on every side
    * - SRAM row
-     - 12 macros of 16.72 x 84 um along the north edge of the core, from y = 69.888 to 153.888 um
+     - 12 macros of 16.72 x 84 um along the north edge of the core, from y = 67.968 to 151.968 um
    * - Pins
      - West and east edges on M4, south edge on M5 (see `Pins and budgets`_)
 
-From run r08 on, the outline is a 2:1 die of 312.660 x 156.330 um, with the core 4.32 um inside it (304.020 x 147.690 um). Pin positions and bump positions move with it, so take them from the views of the run you integrate.
+The outline is now fixed. Pin and bump positions move only if it changes, and then you must take them from the views of the run you integrate.
 
-The block uses every layer up to M9, with signals on M1 to M7 and its supply on M8 and M9. The abstract therefore obstructs each of M1 to M9 over the whole outline, less the shapes of its own pins and pads, and no wire of the chip may cross the block. The pins sit on the die edge, so your router reaches them from outside the outline. The abstract written by OpenROAD obstructed only up to y = 155.075 um and laid each layer's obstruction over that layer's pins, so the views script draws the obstructions again.
+The block uses every layer up to M9, with signals on M1 to M7 and its supply on M8 and M9. The abstract therefore obstructs each of M1 to M9 over the whole outline, less the shapes of its own pins and pads, and no wire of the chip may cross the block. The pins sit on the die edge, so your router reaches them from outside the outline. The abstract written by OpenROAD did not obstruct the whole outline and laid each layer's obstruction over that layer's pins, so the views script draws the obstructions again.
 
 Place every copy in R0 or MX, which keep the hit pins on the west and the event pins on the east. Any placement must also bring each of the block's pads under a chip bump of the same net (see `Bumps and supply`_).
 
@@ -97,27 +97,27 @@ Every signal pin is 0.24 um deep and 0.024 um wide. The budgets below are the de
    * - Ports
      - Edge
      - Layer
-     - Position, run r05e
+     - Position, run r10
      - Budget outside the block
    * - ``hit_data[63:0]``, ``hit_ready``, ``hit_valid``, ``rst_n``, ``clk``
      - West
      - M4
-     - 68 pins from y = 5.664 to 63.552 um, 0.864 um apart, in this order from the south
+     - 68 pins from y = 6.288 to 60.960 um, 0.816 um apart, in this order from the south
      - ``hit_valid`` and ``hit_data``: input, 365 ps after the clock. ``hit_ready``: output, 410 ps before the next clock
    * - ``evt_data[63:0]``, ``evt_ready``, ``evt_valid``
      - East
      - M4
-     - 66 pins from y = 4.944 to 64.224 um, 0.912 um apart, in this order from the south
+     - 66 pins from y = 5.568 to 61.728 um, 0.864 um apart, in this order from the south
      - ``evt_valid`` and ``evt_data``: output, 455 ps before the next clock. ``evt_ready``: input, 410 ps after the clock
-   * - ``scan_in[15:0]`` (bit 15 first), ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``scan_en``, ``test_mode``, ``scan_out[15:0]``
+   * - ``scan_in[15:0]`` (bit 15 first), ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``scan_en``, ``test_mode``, ``scan_out[15:0]`` (bit 0 first)
      - South
      - M5
-     - 40 pins from x = 113.520 to 194.016 um, 2.064 um apart, in this order from the west
+     - 40 pins from x = 116.064 to 196.560 um, 2.064 um apart, in this order from the west
      - ``tms`` and ``tdi``: input, 8 ns after the rising edge of ``tck``. ``tdo`` and ``tdo_en``: output, 8 ns before the rising edge, launched on the falling edge. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``: 20% of the ``clk`` period each way
 
 ``rst_n`` and ``trst_n`` are asynchronous and have no budget outside the block. Inside it, ``rst_n`` is bounded to 1,818 ps from the port (two ``clk`` periods) and ``trst_n`` to 10 ns (half a ``tck`` period).
 
-The 365 ps on the hit inputs assumes that the match engines abut the west edge and launch from registers close to it. The flow-action block may be farther away, because the event outputs leave 455 ps outside and come straight from the block's output buffer at the east edge, and ``evt_ready`` loads only the registers of that buffer. Note that run r05e misses setup by 152.1 ps at SS on paths from the hit port, so the hit inputs do not yet meet their budget inside the block (see `Open items`_).
+The 365 ps on the hit inputs assumes that the match engines abut the west edge and launch from registers close to it. The flow-action block may be farther away, because the event outputs leave 455 ps outside and come straight from the block's output buffer at the east edge, and ``evt_ready`` loads only the registers of that buffer.
 
 Without back-pressure, every event word of a hit transfers within 10 ``clk`` cycles of the hit's transfer, which fits the flow-action block's window. An event carries the flow tag of its slot, so the flow-action block can drop events of a slot's earlier flow. The match engines must keep a word and its ``hit_valid`` until it transfers, and may send one word a cycle.
 
@@ -133,24 +133,24 @@ The ``clk`` tree inside the block is built from BUFx12 and routed on M4 to M7. I
    :widths: 25 40 35
 
    * - Corner
-     - Insertion delay, run r05e
+     - Insertion delay, run r10
      - Source
    * - SS, 0.63 V, 100 C
-     - 355.4 to 459.0 ps
+     - 329.9 to 408.2 ps
      - ``dre_slow.lib``
    * - TT, 0.70 V, 25 C
-     - 274.4 to 366.0 ps
+     - 255.5 to 318.7 ps
      - ``dre_typical.lib``
    * - FF, 0.77 V, 0 C
-     - 228.8 to 312.3 ps
+     - 212.8 to 268.9 ps
      - ``dre_fast.lib``
 
-Sign-off measured a mean latency of 419.9 ps at SS with 88.9 ps of skew on run r05e. Balance your tree so that the neighbours' registers are clocked at the block's mean arrival, because that is what the port budgets count from. The SRAM clock pins, at 392 to 432 ps at SS, lie within the SS range, and their timing rests on the typical-only SRAM model, so it is an estimate.
+Balance your tree so that the neighbours' registers are clocked at the block's mean arrival, because that is what the port budgets count from. The mean arrival and skew measured by sign-off are given in *Straubing-DRE runs*, run r10. The timing of the SRAM clock pins rests on the typical-only SRAM model, so it is an estimate.
 
 Timing models
 -------------
 
-Each model is written in an OpenROAD session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output. The models are written in ``func`` from the resolved functional constraints less ``set_driving_cell``, so that the driver of the ``clk`` port is not counted into every arc. Every arc is referred to the ``clk`` or ``tck`` pin and so contains the insertion delay. A few arcs of run r05e:
+Each model is written in an OpenROAD session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output. The models are written in ``func`` from the resolved functional constraints less ``set_driving_cell``, so that the driver of the ``clk`` port is not counted into every arc. Every arc is referred to the ``clk`` or ``tck`` pin and so contains the insertion delay. A few arcs of run r10, each the larger of its rising and falling values:
 
 .. list-table::
    :header-rows: 1
@@ -161,28 +161,28 @@ Each model is written in an OpenROAD session of its own with only its corner loa
      - TT
      - FF
    * - ``clk`` to ``evt_data[0]``, 5.76 fF
-     - 609.3 ps
-     - 453.9 ps
-     - 364.8 ps
+     - 492.7 ps
+     - 369.5 ps
+     - 298.5 ps
    * - ``clk`` to ``evt_valid``, 5.76 fF
-     - 633.5 ps
-     - 479.4 ps
-     - 392.8 ps
+     - 599.2 ps
+     - 462.6 ps
+     - 385.3 ps
    * - ``hit_data[0]`` setup, hold
-     - 39.5, 300.8 ps
-     - 14.6, 231.8 ps
-     - 2.6, 192.6 ps
+     - 45.6, 255.1 ps
+     - 31.5, 207.5 ps
+     - 23.4, 181.1 ps
    * - ``evt_ready`` setup, hold
-     - -26.7, 281.1 ps
-     - -46.2, 221.2 ps
-     - -51.8, 187.7 ps
+     - 8.1, 270.6 ps
+     - -22.6, 215.5 ps
+     - -34.0, 184.3 ps
 
 ``scan_en`` and ``test_mode`` are held low in ``func`` and have no arcs. For scan shift and memory BIST, time the block from its netlist, its parasitics and the mode's constraints. The models' VDD and VSS are supply pins on the corner's nominal voltage.
 
 Constraints
 -----------
 
-Each mode's file stands alone. It is written by OpenROAD's timer from the block's own constraints after the built tree and the extracted parasitics are read at SS and FF, so every value and every object is resolved, and it needs no other file, variable or command. The input and output delays are given with ``-reference_pin`` on the clock pin of the register nearest the mean clock arrival, which in ``func`` and ``mbist`` is ``u_context.gen_entry[13].context_q[29]$_DFF_P_/CLK`` and in ``shift`` ``u_config.record_low[22]$_DFFE_PP_/CLK``, and for ``tck`` ``u_tap.fail_copy_q[8]$_DFFE_PN0P_/CLK``. These are names of the routed netlist and change with every run.
+Each mode's file stands alone. It is written by OpenROAD's timer from the block's own constraints after the built tree and the extracted parasitics are read at SS and FF, so every value and every object is resolved, and it needs no other file, variable or command. The input and output delays are given with ``-reference_pin`` on the clock pin of the register nearest the mean clock arrival, which in ``func`` and ``mbist`` is ``u_mbist.g_ram[1].bus_addr_q[4]$_DFF_P_/CLK`` and in ``shift`` ``u_verify.merge_word[25]$_DFF_P_/CLK``, and for ``tck`` ``u_tap.status_shift_q[8]$_DFFE_PN0P_/CLK``. These are names of the routed netlist and change with every run.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ Each mode's file stands alone. It is written by OpenROAD's timer from the block'
      - ``scan_en`` = 1, ``test_mode`` = 1
      - ``clk`` 10 ns, ``tck`` 20 ns
    * - ``mbist``
-     - ``scan_en`` = 0, ``test_mode`` = 0, memory BIST select = 1
+     - ``scan_en`` = 0, ``test_mode`` = 0, memory BIST select of each of the 12 SRAMs = 1
      - ``clk`` 909 ps, ``tck`` 20 ns
 
 The written files keep no comments, so the reason for each exception is found in the block's constraint sources.
@@ -206,7 +206,7 @@ The written files keep no comments, so the reason for each exception is found in
 Bumps and supply
 ----------------
 
-The supply enters only at VDD and VSS bumps, and the block has no supply pins other than its pads on M9. The pads sit on a 50 um staggered array: rows 50 um apart, each row offset by 25 um from the next, and VDD and VSS alternating along each row. Every pad must have a bump of its own net above it, and the block must not be fed through a ring or through straps from outside. The bumps of run r05e, named by row from the south and column from the west, with pad centres in um from the block's lower left corner:
+The supply enters only at VDD and VSS bumps, and the block has no supply pins other than its pads on M9. The pads sit on a 50 um staggered array: rows 50 um apart, each row offset by 25 um from the next, and VDD and VSS alternating along each row. Every pad must have a bump of its own net above it, and the block must not be fed through a ring or through straps from outside. The bumps of run r10, named by row from the south and column from the west, with pad centres in um from the block's lower left corner:
 
 .. list-table::
    :header-rows: 1
@@ -218,80 +218,80 @@ The supply enters only at VDD and VSS bumps, and the block has no supply pins ot
      - y
    * - A1
      - VSS
-     - 16.292
-     - 29.110
+     - 18.830
+     - 28.165
    * - A3
      - VDD
-     - 66.292
-     - 29.110
+     - 68.830
+     - 28.165
    * - A5
      - VSS
-     - 116.292
-     - 29.110
+     - 118.830
+     - 28.165
    * - A7
      - VDD
-     - 166.292
-     - 29.110
+     - 168.830
+     - 28.165
    * - A9
      - VSS
-     - 216.292
-     - 29.110
+     - 218.830
+     - 28.165
    * - A11
      - VDD
-     - 266.292
-     - 29.110
+     - 268.830
+     - 28.165
    * - B2
      - VDD
-     - 41.292
-     - 79.110
+     - 43.830
+     - 78.165
    * - B4
      - VSS
-     - 91.292
-     - 79.110
+     - 93.830
+     - 78.165
    * - B6
      - VDD
-     - 141.292
-     - 79.110
+     - 143.830
+     - 78.165
    * - B8
      - VSS
-     - 191.292
-     - 79.110
+     - 193.830
+     - 78.165
    * - B10
      - VDD
-     - 241.292
-     - 79.110
+     - 243.830
+     - 78.165
    * - B12
      - VSS
-     - 291.292
-     - 79.110
+     - 293.830
+     - 78.165
    * - C1
      - VSS
-     - 16.292
-     - 129.110
+     - 18.830
+     - 128.165
    * - C3
      - VDD
-     - 66.292
-     - 129.110
+     - 68.830
+     - 128.165
    * - C5
      - VSS
-     - 116.292
-     - 129.110
+     - 118.830
+     - 128.165
    * - C7
      - VDD
-     - 166.292
-     - 129.110
+     - 168.830
+     - 128.165
    * - C9
      - VSS
-     - 216.292
-     - 129.110
+     - 218.830
+     - 128.165
    * - C11
      - VDD
-     - 266.292
-     - 129.110
+     - 268.830
+     - 128.165
 
-In run r05e each pad is a 16 x 16 um square on M9. The power grid script now draws every pad as four fingers of 1.6 um, 4 um apart, which span 13.6 x 16 um around the same centre, because the rules allow M9 no wider than 2 um. The array is centred on the core, so the positions move with the next outline.
+In run r10 each pad is drawn on M9 as four fingers of 1.6 um, 4 um apart, which span 13.6 x 16 um around the pad centre, because the rules allow M9 no wider than 2 um. The array is centred on the core.
 
-The block's static drop limit is 3% per net at 1.25 times its peak workload's power, which is 2.4% at that power. It counts the drop from the block's own bumps to its cells. The drops of the package and of anything between the supply and the bumps come on top of it, so the chip's budget must hold the block's share and those drops together. Sign-off gave run r05e 61.35 mW at TT on the peak workload (38.25 mW in the SRAMs) and a static drop of 1.12% on VDD and 0.88% on VSS, fed only at these pads. Both are estimates, because the SRAM power comes from its typical-only Liberty.
+The block's static drop limit is 3% per net at 1.25 times its peak workload's power, which is 2.4% at that power. It counts the drop from the block's own bumps to its cells. The drops of the package and of anything between the supply and the bumps come on top of it, so the chip's budget must hold the block's share and those drops together. Sign-off figures of run r10 are given in *Straubing-DRE runs*, run r10.
 
 Resets
 ------
@@ -320,7 +320,7 @@ Test access
 Scan
 ~~~~
 
-Every core register is on one of 16 scan chains, balanced to within one flip-flop. In run r05e the chains hold 9,479 flip-flops, 592 or 593 each. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan flip-flop has only an inverted output, so some chains invert, and ``dre_scan_chains.txt`` gives the polarity of each flip-flop. The reset synchronizers and the TAP's registers are not on the chains. With ``test_mode`` high the core reset bypasses its synchronizer, so your patterns control ``rst_n`` directly. In functional use, hold ``scan_en`` and ``test_mode`` low.
+Every core register is on one of 16 scan chains, balanced to within one flip-flop. In run r10 the chains hold 9,579 flip-flops, 598 or 599 each. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan flip-flop has only an inverted output, so some chains invert, and ``dre_scan_chains.txt`` gives the polarity of each flip-flop. The reset synchronizers and the TAP's registers are not on the chains. With ``test_mode`` high the core reset bypasses its synchronizer, so your patterns control ``rst_n`` directly. In functional use, hold ``scan_en`` and ``test_mode`` low.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -363,9 +363,8 @@ Each copy runs March C- on its 12 SRAMs at speed, started and read through its o
 Open items
 ----------
 
-* Run r05e is not signed off. Sign-off gave setup -152.1 ps at SS in ``func`` and ``mbist`` from ``hit_data[53]`` into ``u_event.reserved[5]`` (233 endpoints), -8.7 ps at TT, hold -31.5 ps at FF (5 endpoints), and 52 pins over the 0.32 ns slew limit at SS.
-* The 16 um M9 pads and straps of run r05e break the M9 width rule (12 markers). The grid with 1.6 um fingers has not yet been routed.
-* The RTL at the head of the repository is newer than run r05e. It gives each SRAM its own memory BIST bus registers, so the netlist, the ``mbist`` case analysis (one select buffer in run r05e, one for each SRAM at the head) and the instance names in the constraints will change.
-* The outline changes with the next run (see `Outline and keep-outs`_).
 * The SRAM is the kit's ``fakeram_256x128``, which has a typical Liberty only and no layout. Every SRAM timing and power figure is an estimate, and the GDS holds empty SRAM cells.
 * The timing models cover ``func`` only.
+
+* Run r10 is not signed off. Setup passes in every mode and corner (+2.3 ps at SS in ``func``). Hold misses by 23.1 ps at FF (121 endpoints) and 11.3 ps at TT, worst on an SRAM address pin driven by a memory BIST bus register. Seven pins are over the 0.32 ns slew limit (worst 0.334 ns), and four clock pins have up to 64.1 ps of slew at TT against 60 ps. *Straubing-DRE runs*, run r10, gives the sign-off figures, with 61.42 mW at TT on the peak workload and a static drop of 1.10% on VDD and 1.13% on VSS (estimates).
+* A hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound (*Straubing-DRE interface*).
