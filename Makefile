@@ -17,7 +17,7 @@ test:
 	scripts/bench.sh
 
 lint:
-	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module dre \
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module dre scripts/lint.vlt \
 	  -Isim sim/fakeram_256x128.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
