@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/eco_common.tcl
 
 # Load the routed database and the route stage's parasitics
 read_libraries
@@ -18,34 +19,40 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Record each net's pins with their cells' footprints and places
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      # A swap between threshold flavours keeps the pins' shapes
-      regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 set before [net_signatures]
+
+# Clock pin slew: swap the drivers of clock nets whose sinks see more than
+# 62 ps at SS to SLVT, which keeps footprint and pins. Sign-off's limit is the
+# kit's 60 ps at TT; on run r10's final database TT read 64.1 ps where SS
+# read 73.2 ps, so 62 ps at SS leaves about 5 ps at TT.
+set clock_slew_limit 62.0
+set clock_drivers [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+    set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew <= $clock_slew_limit} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set clock_drivers [[$driver getInst] getName] 1
+      }
+    }
+  }
+}
+set clock_swaps 0
+foreach name [dict keys $clock_drivers] {
+  set cell [get_cells $name]
+  if {![regsub {_ASAP7_75t_(L|R)$} [get_property $cell ref_name] {_ASAP7_75t_SL} faster]} continue
+  replace_cell $cell $faster
+  incr clock_swaps
+}
+puts "eco: $clock_swaps clock drivers swapped to SLVT for clock pin slew"
 
 # Repair setup by threshold swaps alone
 # A swap to the SLVT flavour keeps the footprint and the pins, so every wire
-# stays as routed. Buffers and resized cells would need the detailed router
-# again, and on run r08's database the router, started on the kept wires in
-# a session of its own, stopped with DRT-1231 (a kept pin without an access
-# point in its worker) after 20% of its first iteration. Each round takes the
+# stays as routed and the setup repair needs no router. Each round takes the
 # cells of the failing paths at SS, leaves out those whose outputs have less
 # than 15 ps of hold slack, and swaps the rest.
 proc faster_flavour {master} {
@@ -154,8 +161,7 @@ if {$moved > 0 || [dict size $after] != [dict size $before]} {
   error "eco: $moved nets changed their pins; the routed wires no longer fit"
 }
 
-# Report what is left. Hold and slew misses left here would need new cells
-# and so the detailed router again.
+# Report what is left for the hold stage
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [utl::teeStringEnd]

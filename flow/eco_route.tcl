@@ -1,0 +1,110 @@
+# Detailed routing of the hold ECO of Straubing-DRE
+#
+# A session of its own, without the parasitics and timing graph of the ECO.
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+read_libraries
+read_db $build_dir/6_hold_grt.odb
+set clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_parasitics
+set_flow_dont_use
+set block [ord::get_db_block]
+
+proc routable {net} {
+  expr {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}
+}
+
+# Keep guides only on the nets without wires. The router routes every net
+# that has guides, and with guides on every net of run r05 it started over.
+# The guides of the kept nets are put aside for the retries below.
+set put_aside [dict create]
+set to_route 0
+foreach net [$block getNets] {
+  if {![routable $net]} continue
+  if {[$net getWire] eq "NULL"} {
+    incr to_route
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set via_layer [$guide getViaLayer]
+    lappend guides [list [$guide getLayer] [expr {$via_layer eq "NULL" ? "NULL" : $via_layer}] \
+      [$guide getBox] [$guide isCongested]]
+  }
+  dict set put_aside [$net getName] $guides
+  $net clearGuides
+}
+puts "eco: $to_route nets to route"
+
+# Route. The router can stop with DRT-1231 on a pin of a kept net, which it
+# then finds without an access point. Its wires are taken off as well, its
+# guides given back, and the router started again, up to eight times.
+set rerouted {}
+for {set attempt 1} {$to_route > 0 && $attempt <= 8} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports_dir/6_6_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  if {![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: the router's pin $pin is not found"
+    }
+    set net [$iterm getNet]
+    set name [$net getName]
+    if {![dict exists $put_aside $name]} {
+      error "eco: DRT-1231 on $pin, whose net $name is already routed again"
+    }
+    odb::dbWire_destroy [$net getWire]
+    foreach guide [dict get $put_aside $name] {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+    dict unset put_aside $name
+    lappend rerouted $name
+    puts "eco: attempt $attempt stopped with DRT-1231 on $pin; net $name routed again"
+  }
+}
+puts "eco: [llength $rerouted] kept nets routed again after DRT-1231: $rerouted"
+report_stage_usage 6_6_detailed
+
+# Fail on any net left without wires
+check_antennas -report_file $reports_dir/6_hold_antennas.txt
+global_connect
+check_supplies
+set unrouted 0
+foreach net [$block getNets] {
+  if {[routable $net] && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "eco: $unrouted nets are not routed"
+}
+write_db $build_dir/6_hold.odb
+
+# Report timing on the new extraction, at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_hold.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_hold.spef
+}
+sta::redirect_file_begin $reports_dir/6_hold_area.txt
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+report_vt_share 6_hold
+save_layout_image $reports_dir/6_hold.png
+report_stage_usage 6_hold
