@@ -40,38 +40,67 @@ foreach net [$block getNets] {
 }
 puts "eco: $to_route nets to route"
 
-# Route. The router can stop with DRT-1231 on a pin of a kept net, which it
-# then finds without an access point. Its wires are taken off as well, its
-# guides given back, and the router started again, up to eight times.
+# Route. The router can stop with DRT-1231 on a pin of a kept net that it
+# has ripped up, and for which it now finds no access point. That net's
+# wires are taken off as well, its guides given back, and the router started
+# again, up to eight times. Each attempt takes most of an hour, so the pins
+# are kept with the database's checksum, and a later session on the same
+# database starts with them.
+proc route_again {pin} {
+  global block put_aside rerouted
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: the router's pin $pin is not found"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  set name [$net getName]
+  if {![dict exists $put_aside $name]} {
+    error "eco: DRT-1231 on $pin, whose net $name is already routed again"
+  }
+  odb::dbWire_destroy [$net getWire]
+  foreach guide [dict get $put_aside $name] {
+    lassign $guide layer via_layer box congested
+    odb::dbGuide_create $net $layer $via_layer $box $congested
+  }
+  dict unset put_aside $name
+  lappend rerouted $name
+  puts "eco: $name on the router's pin $pin is routed again"
+}
 set rerouted {}
+set checksum [lindex [exec sha1sum $build_dir/6_hold_grt.odb] 0]
+set pin_file $reports_dir/6_6_no_access_pins.txt
+if {[file exists $pin_file]} {
+  set file [open $pin_file]
+  while {[gets $file line] >= 0} {
+    lassign $line sum pin
+    if {$sum eq $checksum} {
+      route_again $pin
+    }
+  }
+  close $file
+}
 for {set attempt 1} {$to_route > 0 && $attempt <= 8} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports_dir/6_6_eco_drc.rpt -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports_dir/6_6_eco_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
   if {![llength $pins]} {
     error "eco: detailed route failed: $message"
   }
-  foreach {match pin} $pins {
-    set pin [string map {\\ {}} $pin]
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: the router's pin $pin is not found"
-    }
-    set net [$iterm getNet]
-    set name [$net getName]
-    if {![dict exists $put_aside $name]} {
-      error "eco: DRT-1231 on $pin, whose net $name is already routed again"
-    }
-    odb::dbWire_destroy [$net getWire]
-    foreach guide [dict get $put_aside $name] {
-      lassign $guide layer via_layer box congested
-      odb::dbGuide_create $net $layer $via_layer $box $congested
-    }
-    dict unset put_aside $name
-    lappend rerouted $name
-    puts "eco: attempt $attempt stopped with DRT-1231 on $pin; net $name routed again"
+  set file [open $pin_file a]
+  foreach pin [lsort -unique $pins] {
+    puts $file [list $checksum $pin]
+    route_again $pin
   }
+  close $file
+  puts "eco: attempt $attempt stopped with DRT-1231"
 }
 puts "eco: [llength $rerouted] kept nets routed again after DRT-1231: $rerouted"
 report_stage_usage 6_6_detailed
