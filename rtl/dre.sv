@@ -101,7 +101,7 @@ module dre
   logic                         mbist_done_sync;
   logic [RAMS-1:0]              mbist_fail;
 
-  // Core reset
+  // Synchronize the core reset
   dre_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -109,9 +109,9 @@ module dre
     .rst_n_sync (rst_n_sync)
   );
 
-  // Gate the stream handshakes with the reset
-  // rst_n_sync comes from a register, so both ports fall at a clk edge, one
-  // edge before the core registers reset, and no transfer is taken at the
+  // Gate the handshakes with reset
+  // rst_n_sync is a register output, so both ports fall at a clk edge, one
+  // edge before the core registers reset. No transfer is then taken at the
   // edge that clears the buffers behind them.
   assign hit_ready = hit_ready_q && rst_n_sync;
   assign evt_valid = event_valid && rst_n_sync;
@@ -143,6 +143,7 @@ module dre
     .bucket        (bucket)
   );
 
+  // Decode words and admit them
   dre_config u_config (
     .clk            (clk),
     .rst_n_sync     (rst_n_sync),
@@ -200,7 +201,7 @@ module dre
     .read_records  (read_records)
   );
 
-  // Context reads, write-back buffer and MERGE stage
+  // Context store and MERGE stage
   dre_context u_context (
     .clk            (clk),
     .rst_n_sync     (rst_n_sync),
@@ -256,9 +257,9 @@ module dre
     .event_ready    (evt_ready)
   );
 
-  // Report an empty pipeline to memory BIST
-  // The write-back buffer is cleared while the engine holds an empty
-  // pipeline, because the sweep that ends every run zeroes the contexts.
+  // Report an empty pipeline
+  // Clear the write-back buffer while the engine holds an empty pipeline,
+  // because the sweep that ends every run zeroes the contexts.
   assign pipe_empty = !hash_valid
                    && issue_kind == SLOT_NONE
                    && read_kind == SLOT_NONE
@@ -437,9 +438,10 @@ module dre
     .bist_wdata (mbist_wdata[11])
   );
 
-  // Memory BIST read buses in SRAM order
+  // Join read buses in SRAM order
   assign mbist_rdata = {way_rdata, bank_rdata};
 
+  // Synchronize BIST start to clk
   dre_sync u_start_sync (
     .clk   (clk),
     .rst_n (rst_n_sync),
@@ -447,6 +449,7 @@ module dre
     .q     (mbist_start_sync)
   );
 
+  // Memory BIST engine
   dre_mbist #(
     .RAMS (RAMS)
   ) u_mbist (
@@ -465,6 +468,7 @@ module dre
     .fail       (mbist_fail)
   );
 
+  // Synchronize BIST done to tck
   dre_sync u_done_sync (
     .clk   (tck),
     .rst_n (trst_n),
@@ -487,7 +491,7 @@ module dre
     .mbist_fail  (mbist_fail)
   );
 
-  // Scan chains are stitched in the flow, which rewires these ports
+  // Tie off scan_out, which the flow rewires when it stitches the chains
   assign scan_out = '0;
 
 endmodule

@@ -38,13 +38,14 @@ module dre_candidate
   logic              read_clk;
 
   // Detect a chained bucket
-  // This logic and the address mux below sit between rd_out and the SRAM
-  // pins, the one path allowed to follow the read data directly.
+  // This logic and the address mux below form the one path that may follow
+  // the read data directly, from rd_out to the SRAM pins.
   for (genvar way = 0; way < WAYS; way++) begin : gen_link
     assign link[way] = way_rdata[way][RECORD_VALID] && way_rdata[way][RECORD_CHAIN_VALID];
     assign link_bucket[8 * way +: 8] = way_rdata[way][RECORD_CHAIN +: 8];
   end
 
+  // Follow the lowest linked way
   always_comb begin
     chain_bucket = '0;
     for (int way = WAYS - 1; way >= 0; way--) begin
@@ -54,6 +55,7 @@ module dre_candidate
     end
   end
 
+  // Chain only from a hit, so that a bucket is followed at most once
   assign chain = issue_kind == SLOT_HIT && |link;
 
   // Drive the candidate SRAMs
@@ -74,9 +76,9 @@ module dre_candidate
   assign way_wdata = {{(128 - RECORD_BITS){1'b0}}, record_data};
 
   // ISSUE stage
-  // A chain read takes the slot and copies the hit that found the chain. Its
-  // word is kept in read_word below, so the late chain signal does not reach
-  // issue_word.
+  // A chain read takes the slot and reuses the word of the hit that found
+  // the chain. That word is kept in read_word below, so the late chain
+  // signal does not reach issue_word.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       issue_kind <= SLOT_NONE;

@@ -65,10 +65,10 @@ module dre_config
   logic                   admit;
 
   // HASH stage
-  // The head word is loaded as it stands, next to its H3 results, and is
-  // decoded only in the cycle after. The hit port therefore reaches these
-  // registers and the input buffer's handshake alone. A chain read or a cut
-  // packet holds the word for another decode.
+  // Load the head word undecoded beside its H3 results and decode it in the
+  // cycle after, so the hit port reaches only these registers and the input
+  // buffer handshake. A chain read or a cut packet holds the word for
+  // another decode.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       hash_valid <= 1'b0;
@@ -88,7 +88,7 @@ module dre_config
 
   assign opcode = hash_word[61:58];
 
-  // Check a record write at its last word
+  // Check a record write
   assign record = {hash_word[53:0], record_low};
 
   always_comb begin
@@ -106,7 +106,7 @@ module dre_config
   // Check a seed write
   assign seed_bad = hash_word[57:56] == 2'd3 ? hash_word[55:51] > 5'd18 : hash_word[55:51] > 5'd15;
 
-  // Decode the HASH word into its pipeline slot
+  // Decode the HASH word
   always_comb begin
     kind = SLOT_NONE;
     slot_word = hash_word;
@@ -172,10 +172,10 @@ module dre_config
 
   assign slot_kind = hash_valid ? kind : SLOT_NONE;
 
-  // Reserve queue words for the slot
-  // A hit reserves four, a packet end or an error one, a record header or a
-  // record's first data word none. The hit and the reservations are decoded
-  // flat beside the decode above, because they drive the SRAM pins and the
+  // Reserve queue words
+  // A hit reserves four words, a packet end or an error one, and a record
+  // header or first data word none. Decode the hit and the reservations flat
+  // beside the slot decode, because they drive the SRAM pins and the
   // reservation count at the east edge.
   assign packet_idle = packet_state == PACKET_IDLE;
   assign none_words = packet_idle && hash_type == WORD_HEADER && opcode == OPCODE_RECORD
@@ -185,17 +185,17 @@ module dre_config
   assign reserve_one = hash_valid && !slot_hit && !none_words;
   assign record_write = hash_valid && write_record;
 
-  // Admit the next word into HASH
-  // The decision never looks at the word that it admits, so every word needs
-  // the room of a hit: queue words behind the word now in HASH, and a
-  // write-back buffer entry. A word that cuts a packet stays in HASH for a
-  // second decode, and a chain read holds HASH.
+  // Admit the next word
+  // Admission never looks at the word it admits, so every word needs the
+  // room of a hit (queue words behind the word now in HASH and a write-back
+  // buffer entry). A word that cuts a packet stays in HASH for a second
+  // decode, and a chain read holds HASH.
   assign cut = hash_valid && !packet_idle && hash_type != WORD_DATA;
   assign hash_hold = chain || cut;
   assign admit = !hold && !hash_hold && queue_room && buffer_room;
   assign take = admit && head_valid;
 
-  // Packet state
+  // Track the packet state
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       packet_state <= PACKET_IDLE;
@@ -204,10 +204,10 @@ module dre_config
     end
   end
 
-  // Load the packet registers while their word is decoded
-  // A word that a chain read holds reloads the same value. The next
-  // packet's header is decoded only after this packet's last word has left
-  // HASH, so the header still holds the way and bucket of the write.
+  // Load the packet registers
+  // A word held by a chain read reloads the same value. The header still
+  // holds the way and bucket at the record write, because the next header
+  // is decoded only after the last word of this packet has left HASH.
   always_ff @(posedge clk) begin
     if (hash_valid && load_header) begin
       header <= hash_word;
@@ -217,11 +217,12 @@ module dre_config
     end
   end
 
+  // Address the record write
   assign record_way = header[57:55];
   assign record_bucket = header[54:47];
   assign record_data = record;
 
-  // Write a seed row while its word is decoded
+  // Write a seed row
   // The write repeats with the same value while a chain read holds the word,
   // and the word behind it is hashed with the new row.
   assign seed_write = hash_valid && packet_idle && hash_type == WORD_HEADER && opcode == OPCODE_SEED && !seed_bad;

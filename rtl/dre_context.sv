@@ -83,7 +83,7 @@ module dre_context
   logic [2:0]                 drain_count;
   logic [5:0]                 used_count;
 
-  // Lowest set bit as a one-hot vector
+  // Pick the lowest set bit
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] request);
     logic [ENTRIES-1:0] grant;
     logic               taken;
@@ -113,9 +113,9 @@ module dre_context
     issue_positions <= hash_positions;
   end
 
-  // Look up the write-back buffer and the last merge
-  // The merge register holds the result of the hit two ahead while this hit
-  // reads, and that result reaches the buffer only at the next edge.
+  // Look up buffer and last merge
+  // While this hit reads, the merge register holds the result of the hit two
+  // ahead, and that result reaches the buffer only at the next edge.
   always_comb begin
     lookup_context = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -168,7 +168,7 @@ module dre_context
     end
   end
 
-  // Merge the hit into its context
+  // Merge the hit
   // Only the compare with the last merge is on the one-cycle loop.
   assign last_match = merge_live && merge_slot == read_slot;
   assign source = last_match ? merge_context : read_base;
@@ -209,7 +209,8 @@ module dre_context
     merge_slot <= read_slot;
   end
 
-  // Invalidate the last merge while memory BIST clears the SRAMs
+  // Track the last merge
+  // Invalidate it while memory BIST clears the SRAMs.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       merge_live <= 1'b0;
@@ -282,10 +283,10 @@ module dre_context
     end
   end
 
-  // Look ahead to the buffer after this edge
-  // The write pick and the drain picks are registered, so they are made a
-  // cycle early from the entries as they will stand after this edge. This
-  // keeps the pick logic off the entry clock gates and the SRAM write pins.
+  // Look ahead one edge
+  // Make the write pick and the drain picks a cycle early from the entries
+  // as they will stand after this edge, and register them, to keep the pick
+  // logic off the entry clock gates and the SRAM write pins.
   always_comb begin
     if (clear) begin
       valid_next = '0;
@@ -299,7 +300,7 @@ module dre_context
     end
   end
 
-  // Pick the buffer entry for the next merge result
+  // Pick the next write entry
   always_comb begin
     if (!read_valid) begin
       write_entry_next = '0;
@@ -310,7 +311,7 @@ module dre_context
     end
   end
 
-  // Pick the next entry to write back in each bank
+  // Pick the next drains
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -332,10 +333,11 @@ module dre_context
     end
   end
 
-  // Count entries in use and hits that may still take one
-  // The count is taken after this edge's frees, one for each bank written,
-  // but before admission and the next edge's frees. It can therefore refuse
-  // a hit one cycle early but never admits one too many.
+  // Count entries in use
+  // The count includes the hits in flight that may still take an entry. It
+  // is taken after the frees of this edge (one for each bank written) and
+  // before admission and the frees of the next edge, so it can refuse a hit
+  // one cycle early but never admits one too many.
   always_comb begin
     valid_count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin

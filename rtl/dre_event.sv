@@ -74,7 +74,7 @@ module dre_event
     fired_count = position;
   end
 
-  // Form the words of the JUDGE slot
+  // Form the event words
   always_comb begin
     word_first = {EVENT_RULES, fired_count > 3'd3 ? 2'd3 : fired_count[1:0], judge_word[59:40], 4'd0,
                   packed_rule[2], packed_rule[1], packed_rule[0]};
@@ -85,6 +85,7 @@ module dre_event
     case (judge_kind)
       SLOT_HIT, SLOT_CHAIN: begin
         new_count = 2'(fired_count != 3'd0) + 2'(fired_count > 3'd3);
+        // A chained hit and its chain read each give back a bucket's words
         if (judge_kind == SLOT_HIT && !judge_chained) begin
           release_count = 3'(HIT_WORDS);
         end else begin
@@ -106,9 +107,9 @@ module dre_event
     endcase
   end
 
-  // Move one word a cycle into the output buffer
-  // The move never looks at event_ready, so that input loads only the output
-  // buffer's registers. An empty queue is bypassed.
+  // Move one word a cycle
+  // The move into the output buffer never looks at event_ready, so that
+  // input loads only the output buffer registers. An empty queue is bypassed.
   assign queue_any = queue_count != 6'd0;
   assign move = out_count != 2'd2 && (queue_any || new_count != 2'd0);
   assign bypass = move && !queue_any;
@@ -130,6 +131,7 @@ module dre_event
     end
   end
 
+  // Queue entries
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : gen_queue
     dre_clock_gate u_entry_gate (
       .clk         (clk),
@@ -151,6 +153,7 @@ module dre_event
     assign queue_entry[entry] = word_q;
   end
 
+  // Advance the queue pointers
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       write_pointer <= '0;
@@ -164,11 +167,10 @@ module dre_event
   end
 
   // Count queue words held and reserved
-  // A slot gives back its reservation at QUEUE and keeps only the words that
-  // it leaves in the queue. The HASH slot's reservation is added as it moves
-  // to ISSUE, unless a chain read holds it, and the late chain signal selects
-  // last. The sums with a reservation are formed ahead of the decode, which
-  // then only selects one.
+  // A slot gives back its reservation at QUEUE and keeps only the words it
+  // leaves in the queue. The HASH slot adds its reservation as it moves to
+  // ISSUE, unless a chain read holds it. The sums are formed ahead of the
+  // decode, which only selects one, and the late chain signal selects last.
   assign reserved_kept = reserved - 6'(release_count) + 6'(queued_count) - 6'(dequeue);
   assign reserved_one = reserved_kept + 6'd1;
   assign reserved_hit = reserved_kept + 6'(HIT_WORDS);
@@ -183,11 +185,11 @@ module dre_event
     end
   end
 
-  // Leave room for two hits beyond the count
+  // Leave room for two hits
   // The word in HASH is not counted yet, and the word admitted behind it can
-  // be of any type. A word that cuts a packet needs five words with its cause
-  // 4 event, but only behind a record header or first data word, which
-  // reserve none.
+  // be of any type. A word that cuts a packet needs five words, one of them
+  // for its cut error event, but only behind a record header or first data
+  // word, which reserve none.
   assign queue_room = reserved <= 6'(QUEUE_DEPTH - 2 * HIT_WORDS);
 
   // Output buffer

@@ -20,9 +20,9 @@ module dre_hash (
   logic [18:0]           key;
 
   // Position seed rows
-  // The functions read each row as it will stand after this edge. The seed
-  // write is decoded in HASH while the word behind it is hashed, and that
-  // word must see the new row.
+  // Feed the functions each row as it will stand after this edge, because a
+  // seed write is decoded in HASH while the word behind it is hashed, and
+  // that word must see the new row.
   for (genvar function_index = 0; function_index < 3; function_index++) begin : gen_position
     for (genvar row = 0; row < 16; row++) begin : gen_row
       logic [4:0] seed_q;
@@ -60,7 +60,7 @@ module dre_hash (
     assign bucket_seed[row] = seed_next;
   end
 
-  // Fold the seed rows of every set key bit
+  // Fold seed rows of set key bits
   assign key = {field, hit_id};
 
   always_comb begin

@@ -25,8 +25,9 @@ module dre_input (
 
   assign arrive = hit_valid && hit_ready_q;
 
+  // Count the buffered words
   // The late take signal selects last, between counts formed from the
-  // registers and the port's valid alone
+  // registers and hit_valid alone.
   always_comb begin
     if (take) begin
       count_next = arrive ? count : count - 2'd1;
@@ -35,11 +36,13 @@ module dre_input (
     end
   end
 
-  // Ready falls when the buffer fills: at two words, or at one when a word
-  // arrives, unless the head is taken
+  // Detect a full buffer
+  // Ready falls at two words, or at one word while another arrives, unless
+  // the head is taken.
   assign fill = count == 2'd2 || count == 2'd1 && arrive;
 
-  // Keep ready low after a core reset until the initial sweep has ended
+  // Register the count and ready
+  // Ready is kept low after a core reset until the initial sweep has ended.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       count <= '0;
@@ -57,10 +60,10 @@ module dre_input (
   end
 
   // Store arriving words in turn
-  // The words stay in place and the head is selected by pointer, so the late
+  // Words stay in place and the head is selected by pointer, so the late
   // take signal reaches only the pointers and the count. The free entry at
-  // the write pointer samples hit_data in every cycle, so the buffer itself
-  // needs no enable from hit_valid.
+  // the write pointer samples hit_data every cycle and needs no enable from
+  // hit_valid.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
       if (count != 2'd2 && write_pointer == 1'(entry)) begin
@@ -69,10 +72,10 @@ module dre_input (
     end
   end
 
-  // Present an arriving word at the head when the buffer is empty
-  // HASH can then take the word at its own transfer edge. An arriving word
-  // that is not taken is still stored at the write pointer, and a word that
-  // is taken at once moves both pointers, so the count does not change.
+  // Bypass an empty buffer
+  // An arriving word is presented at the head at once, so HASH can take it
+  // at its own transfer edge. The word is still stored at the write pointer,
+  // and a word taken at once moves both pointers without changing the count.
   assign head_valid = count != 2'd0 || arrive;
   assign head_word = count == 2'd0 ? hit_data : buffer_word[read_pointer];
 

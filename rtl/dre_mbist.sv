@@ -74,9 +74,9 @@ module dre_mbist #(
   assign last_address = descending ? address_q == 8'd0 : address_q == 8'd255;
 
   // Detect phase ends
-  // Run start and sweep end are gated with the reset, so that a reset edge
-  // never clears or sets the result. The drain needs two empty cycles in a
-  // row, so that a word admitted at the edge that raised hold is still seen.
+  // Gate run start and sweep end with the reset, so that a reset edge never
+  // clears or sets the result. The drain needs two empty cycles in a row to
+  // see a word admitted at the edge that raised hold.
   assign run_begin = rst_n_sync && phase_q == PHASE_IDLE && start_pending_q;
   assign sweep_end = rst_n_sync && phase_q == PHASE_SWEEP && address_q == 8'd255;
   assign drain_end = phase_q == PHASE_DRAIN && pipe_empty && empty_seen_q;
@@ -174,7 +174,7 @@ module dre_mbist #(
     end
   end
 
-  // Register the SRAM bus
+  // Register hold and the read check
   // Hold stays high across the idle cycle between a sweep and a pending run,
   // because a run restarted by a core reset must not let hit_ready rise.
   always_ff @(posedge clk) begin
@@ -191,7 +191,7 @@ module dre_mbist #(
 
   // Compare read data in groups
   // Read data is valid in the cycle after the SRAM samples the read, so the
-  // expected value follows the bus by one more register.
+  // check and the expected value follow the bus by one more register.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       check_data_q <= 1'b0;
@@ -209,7 +209,7 @@ module dre_mbist #(
     end
   end
 
-  // Reduce the groups of each SRAM
+  // Reduce groups per SRAM
   always_comb begin
     for (int ram = 0; ram < RAMS; ram++) begin
       ram_mismatch[ram] = |group_mismatch_q[ram * GROUPS +: GROUPS];
@@ -231,13 +231,12 @@ module dre_mbist #(
     end
   end
 
-  // Register the SRAM bus once for each SRAM
-  // Each SRAM gets its own copy of the select, enables, address and write
-  // data, placed beside it, so that the select does not cross the block
-  // through one buffer tree to the 1,656 multiplexers of all twelve SRAMs
-  // (run r05, func at SS after routing: -169.8 ps from the single select
-  // register into u_ctx_b1_hi.u_macro/wd_in[83]). Synthesis keeps the copies
-  // apart: the flow marks every register named bus_*_q as kept.
+  // Register a bus copy per SRAM
+  // Give each SRAM its own copy of the select, enables, address and write
+  // data, placed beside it. One select register driving the 1,656
+  // multiplexers of all twelve SRAMs through one buffer tree missed setup by
+  // 169.8 ps (run r05, func at SS after routing). The flow keeps every
+  // register named bus_*_q, so that synthesis does not merge the copies.
   assign sel_next = phase_q == PHASE_SWEEP || phase_q == PHASE_MARCH;
   assign ce_next = phase_q == PHASE_SWEEP || phase_q == PHASE_MARCH;
   assign we_next = phase_q == PHASE_SWEEP || (phase_q == PHASE_MARCH && !op_read);
@@ -267,7 +266,8 @@ module dre_mbist #(
     end
 
     // Buffer the select
-    // The mbist mode constraints set the case value on this buffer's output pin.
+    // The mbist mode constraints set the case value on the output pin of
+    // u_sel_buf, and the flow marks it dont_touch, so its name must not change.
     BUFx2_ASAP7_75t_R u_sel_buf (
       .A (bus_sel_q),
       .Y (sel[ram])

@@ -11,10 +11,10 @@ module dre_reset_sync (
   logic sync_n2;
   logic sync_q3;
 
-  // Catch the fall of rst_n in stage 1
-  // Only stage 1 is cleared asynchronously. Stages 2 and 3 sample it, so both
-  // edges of rst_n reach rst_n_sync through two clocked stages, and the core
-  // reset and the port gating that follows it change only at clk edges.
+  // Clear only stage 1 asynchronously
+  // Stages 2 and 3 sample it, so both edges of rst_n reach rst_n_sync
+  // through two clocked stages and the core reset and port gating change
+  // only at clk edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_q1 <= 1'b0;
@@ -23,8 +23,8 @@ module dre_reset_sync (
     end
   end
 
-  // Hold stage 2 inverted
-  // The kit's flip-flops have only a QN output, so alternating the polarity
+  // Alternate the stage polarity
+  // The ASAP7 flip-flops have only a QN output, and alternating the polarity
   // lets each stage drive the next with no cell in between.
   always_ff @(posedge clk) begin
     sync_n2 <= ~sync_q1;

@@ -13,8 +13,8 @@ module dre_sync #(
   logic [WIDTH-1:0] sync_n2;
 
   // Hold stage 2 inverted
-  // The kit's flop with asynchronous reset has only a QN output, so an
-  // inverted second stage lets stage 1 drive it with no cell in between.
+  // The ASAP7 flop with asynchronous reset has only a QN output, and an
+  // inverted stage 2 lets stage 1 drive it with no cell in between.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_q1 <= '0;

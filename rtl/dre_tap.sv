@@ -133,6 +133,7 @@ module dre_tap #(
     end
   end
 
+  // Register the controller state
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state_q <= TEST_LOGIC_RESET;
@@ -166,7 +167,7 @@ module dre_tap #(
     end
   end
 
-  // Copy the fail flags when done rises
+  // Copy fails when done rises
   // The copy is cleared when done falls, so a status read during a run shows
   // neither done nor the fails of the run before.
   always_ff @(posedge tck or negedge trst_n) begin
@@ -240,6 +241,7 @@ module dre_tap #(
     end
   end
 
+  // Drive the outputs
   assign tdo = tdo_q;
   assign tdo_en = tdo_en_q;
   assign mbist_start = mbist_start_q;

@@ -78,7 +78,7 @@ module dre_verify
     merge_required <= record_required;
   end
 
-  // Select segments, bits and stamps of the merged context
+  // Look up the required fields
   for (genvar way = 0; way < WAYS; way++) begin : gen_select
     for (genvar required = 0; required < 4; required++) begin : gen_required
       logic [31:0] segment;
@@ -104,8 +104,8 @@ module dre_verify
   end
 
   // SELECT stage
-  // A hit's word is reduced to the slot and the flow tag after its update,
-  // placed where the rules-fired event carries them.
+  // Reduce a hit's word to its slot and its updated flow tag, placed where
+  // the rules-fired event carries them.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       select_kind <= SLOT_NONE;
@@ -129,7 +129,7 @@ module dre_verify
     select_stamp <= stamp;
   end
 
-  // Check every required hit below the count
+  // Check the counted required hits
   // Stamps follow in 8-bit serial arithmetic, so the difference of a stamp
   // and the one before it must be below 128.
   for (genvar way = 0; way < WAYS; way++) begin : gen_fire
