@@ -256,7 +256,7 @@ The tree is built in three steps.
 
 The ``tck`` tree is built the same way and serves only the TAP. The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival of the built tree.
 
-Hold is repaired after the tree with a margin of 10 ps on placement estimates. The eco stage after routing swaps threshold flavours only and adds no cell, so hold misses that appear with the routed clock wires cannot be repaired after routing (see the eco stage in *Straubing-DRE runs*, run r10). A margin of 25 ps left 11,056 endpoints inside the margin, and the repair stopped after 64 buffers.
+Hold is repaired after the tree with a margin of 10 ps on placement estimates. Hold misses that appear with the routed wires are still open (see `Repair after routing`_). A margin of 25 ps after the tree left 11,056 endpoints inside the margin, and the repair stopped after 64 buffers.
 
 Resets
 ~~~~~~
@@ -583,6 +583,15 @@ The core clock is timed at the slow corner (SS, 0.63 V, 100 C) at 909 ps, and ho
      - 50 ps setup and 50 ps hold at every corner. Each input needs at least 58 ps of delay beyond the clock skew to its macro, which takes hold buffers in the channels (estimate)
 
 The one-cycle loop at MERGE gets the full 909 - 27 = 882 ps less its own flip-flop's clock to output and setup. The three SRAM paths out of ``rd_out`` are the tightest of the block, so only chain detection, followed by the pointer select or by the HASH hold and take, may stand between ``rd_out`` and a register or an SRAM pin. The chain hold also carries the longest wire of the three.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The routed clock and signal wires move arrival times by up to about 30 ps against the estimates before routing. In run r10, hold at FF went from +9.4 ps at global route to -23.1 ps on the routed extraction. Setup and slew are therefore repaired again on the extracted routed design.
+
+The eco stage keeps every wire. It swaps to SLVT the drivers of clock nets whose sinks see more than 62 ps of slew at SS, which leaves about 5 ps below the kit's 60 ps at TT (TT read 64.1 ps where SS read 73.2 ps in run r10). It then swaps the cells of the failing setup paths at SS, except those whose outputs have less than 15 ps of hold slack, and the drivers of slew and capacitance misses. A swap keeps the footprint and the pins, and the stage fails if a net's pins have moved.
+
+A hold stage that adds cells can be run after it (``make hold``), but it is not part of the flow yet. It repairs the remaining slew with a 5% margin and hold at SS, TT and FF with a 5 ps margin, on the eco stage's extraction, with the new nets estimated from placement. The new cells are legalized around the locked ones, and the changed nets lose their wires. The detailed router then routes those nets, with the guides of every kept net taken off. On run r11 the repair took hold at FF from -19.7 to +5.0 ps and the slew misses from 7 to 0 with 385 new cells on 721 nets, but the router twice ripped up a kept net whose pin it then found without an access point (DRT-1231), and after the second start it stayed at about 930 violations from its third iteration on. The stage is left out until its route converges, so the final database is the eco stage's.
 
 RTL freeze
 ----------

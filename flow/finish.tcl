@@ -5,7 +5,7 @@ source $flow_dir/settings.tcl
 
 # Load the repaired database
 read_libraries
-read_db $build_dir/6_hold.odb
+read_db $build_dir/6_eco.odb
 set clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]

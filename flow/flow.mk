@@ -57,7 +57,7 @@ $(eval $(call content_stamp,route,$(DRE_BUILD)/6_1_global.odb flow/route.tcl $(F
 $(eval $(call content_stamp,eco,$(DRE_BUILD)/6_route.odb flow/eco.tcl flow/eco_common.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_route.odb))
 $(eval $(call content_stamp,eco_hold,$(DRE_BUILD)/6_eco.odb flow/eco_hold.tcl flow/eco_common.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_eco.odb))
 $(eval $(call content_stamp,eco_route,$(DRE_BUILD)/6_hold_grt.odb flow/eco_route.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_hold_grt.odb))
-$(eval $(call content_stamp,finish,$(DRE_BUILD)/6_hold.odb flow/finish.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_hold.odb))
+$(eval $(call content_stamp,finish,$(DRE_BUILD)/6_eco.odb flow/finish.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_eco.odb))
 
 # Synthesize with ORFS, keeping its work under the build folder
 $(DRE_BUILD)/1_synth.v: $(DRE_STAMPS)/synth
@@ -96,8 +96,10 @@ $(DRE_BUILD)/6_eco.odb: $(DRE_STAMPS)/eco
 	mkdir -p $(DRE_LOGS)
 	$(OPENROAD_RUN) -log $(DRE_LOGS)/6_eco.log flow/eco.tcl
 
-# Hold buffers, slew repair and clock driver swaps, then a detailed route of
-# the changed nets in a session of its own
+# Hold and slew repair with new cells, then a detailed route of the changed
+# nets in a session of its own. This is a trial stage outside the flow: its
+# route did not converge on run r11 (931 router violations after five
+# iterations), so finish takes the eco stage's database.
 $(DRE_BUILD)/6_hold_grt.odb: $(DRE_STAMPS)/eco_hold
 	mkdir -p $(DRE_LOGS)
 	$(OPENROAD_RUN) -log $(DRE_LOGS)/6_hold_grt.log flow/eco_hold.tcl
