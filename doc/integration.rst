@@ -366,5 +366,5 @@ Open items
 * The SRAM is the kit's ``fakeram_256x128``, which has a typical Liberty only and no layout. Every SRAM timing and power figure is an estimate, and the GDS holds empty SRAM cells.
 * The timing models cover ``func`` only.
 
-* Run r10 is not signed off. Setup passes in every mode and corner (+2.3 ps at SS in ``func``). Hold misses by 23.1 ps at FF (121 endpoints) and 11.3 ps at TT, worst on an SRAM address pin driven by a memory BIST bus register. Seven pins are over the 0.32 ns slew limit (worst 0.334 ns), and four clock pins have up to 64.1 ps of slew at TT against 60 ps. *Straubing-DRE runs*, run r10, gives the sign-off figures, with 61.42 mW at TT on the peak workload and a static drop of 1.10% on VDD and 1.13% on VSS (estimates).
+* Run r10 is not signed off, and neither is run r11, which differs from it only by three clock leaf drivers swapped to SLVT. On run r11, setup passes in every mode and corner (+2.3 ps at SS in ``func``). Hold misses by 19.7 ps at FF (112 endpoints) and 5.6 ps at TT, worst on an SRAM address pin driven by a memory BIST bus register. Seven pins are over the 0.32 ns slew limit (worst 0.334 ns), and four clock pins have 62.3 ps of slew at TT against 60 ps. *Straubing-DRE runs*, runs r10 and r11, give the sign-off figures, with 61.43 mW at TT on the peak workload and a static drop of 1.10% on VDD and 1.13% on VSS (estimates).
 * A hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound (*Straubing-DRE interface*).

@@ -103,3 +103,11 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0
      - 0 by the router (20,225 after the first iteration)
      - 26,291 um2 with macros after the eco stage (59% utilization), 61,519 cells
+   * - r11
+     - run r10's routed database with three clock leaf drivers swapped to SLVT in the eco stage, fill, GDS and the whole sign-off run: SIGNOFF OPEN, setup passes, hold, clock pin slew and electrical open. A hold stage with 385 new cells on 721 nets did not converge in detailed routing (DRT-1231 twice, then about 930 violations) and is left out of the flow
+     - +2.3 at sign-off (func/SS)
+     - 0 at sign-off
+     - -19.7 at sign-off (FF, 112 endpoints)
+     - 0
+     - 0 by the router; the hold stage's route stopped at 931
+     - 26,291 um2 with macros (59% utilization), 61,519 cells

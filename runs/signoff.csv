@@ -8,10 +8,10 @@ dre,core_area_um2,44900.7
 dre,die_area_um2,48878.1
 dre,excepted_endpoints,2348
 dre,exceptions,17
-dre,hold_slack_ns,-0.023112
+dre,hold_slack_ns,-0.019741
 dre,max_delays_ns,12.727
 dre,period_ns,0.909
-dre,power_mw,61.4237
+dre,power_mw,61.4276
 dre,setup_slack_ns,0.002265
 dre,synth_cells,52999
 dre,timed_endpoints,63344

@@ -2,23 +2,23 @@
 
 Straubing-DRE is the rule dependency resolver of an application-identification processor, one of four in the chip, one per match-engine cluster. It takes one hit per cycle on a 64-bit valid/ready stream, records the hit in a 256-bit Bloom context of its flow (1,024 flows in eight SRAMs), reads the hit's candidate bucket from four more SRAMs, checks each candidate rule against the flow's history and sends the rules that fire on a 64-bit event stream. Configuration packets travel in-band on the hit stream. The block is a flat ASAP7 design at 1.1 GHz with about 50,000 standard cells and 12 `fakeram_256x128` macros, with full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r10: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge](runs/img/r10_route.png)
+![Routed layout of run r11 before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge](runs/img/r11_eco.png)
 
-The block is **not signed off**. Run r10 took the head RTL (commit 2d3b47e, the hit decoded behind the HASH register) on the fixed 2:1 outline through placement, the clock trees, global and detailed routing (no router violations), an eco stage that swaps threshold flavours only, fill and GDS. The whole sign-off run on its final database gave SIGNOFF OPEN with 25 checks passed, setup among them in every mode and corner (+2.3 ps at SS), and drc, routing, lvs, equiv, gatesim on both netlists, crossings, ir, power and the outline goal. Open in `signoff/pending`: hold (-23.1 ps at FF into an SRAM address pin, 121 endpoints), electrical (7 pins over the slew limit, worst 0.334 ns) and clocks (4 clock pins at up to 64.1 ps of slew at TT against 60 ps). These need new or larger cells after routing, and the detailed router, restarted on the routed wires for them, stops with DRT-1231. Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+The block is **not signed off**. Run r10 took the head RTL (commit 2d3b47e, the hit decoded behind the HASH register) on the fixed 2:1 outline through placement, the clock trees, global and detailed routing (no router violations), an eco stage that swaps threshold flavours only, fill and GDS. Run r11 is the same routed database with the eco stage's new clock driver swaps. The whole sign-off run on r11's final database gave SIGNOFF OPEN with 25 checks passed, setup among them in every mode and corner (+2.3 ps at SS), and drc, routing, lvs, equiv, gatesim on both netlists, crossings, ir, power and the outline goal. Open in `signoff/pending`: hold (-19.7 ps at FF into an SRAM address pin, 112 endpoints, and -5.6 ps at TT), electrical (7 pins over the slew limit, worst 0.334 ns) and clocks (4 clock pins at 62.3 ps of slew at TT against 60 ps). These need new cells after routing. A hold stage that adds them (`make hold`) repaired hold to +5.0 ps and every slew miss, but its detailed route of the changed nets did not converge, so it is left out of the flow (run r11). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +2.3 ps in func, +8.3 ps in mbist; +129.0 ps at TT, +188.9 ps at FF | r10 sign-off, 2d3b47e RTL |
-| Hold at FF | WNS >= 0 | -23.1 ps, 121 endpoints (-11.3 ps at TT, +3.6 ps at SS); open | r10 sign-off |
-| Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r10 sign-off and head RTL |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +2.3 ps in func, +8.3 ps in mbist; +129.8 ps at TT, +188.8 ps at FF | r11 sign-off, 2d3b47e RTL |
+| Hold at FF | WNS >= 0 | -19.7 ps, 112 endpoints (-5.6 ps at TT, +2.3 ps at SS); open | r11 sign-off |
+| Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r11 sign-off and head RTL |
 | Hit-to-event latency | 10 cycles at most | 7 in the workload, transfer to transfer; 7 to 10 when a bucket and its chained bucket all fire; 11 for a four-word hit that cuts a configuration packet short (open, `latency_cut_packet`) | `+test=workload`, `+test=chain`, `+test=config`, head RTL |
-| SLVT share | 35% of instances at most | 4.56% of the final database's standard cells (scripts/vt_share.tcl) | r10 final |
-| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.103% on VDD, 1.131% on VSS at the workload's power (1.38% and 1.41% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r10 sign-off |
-| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.42 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r10 sign-off |
+| SLVT share | 35% of instances at most | 4.56% of the final database's standard cells (scripts/vt_share.tcl) | r11 final |
+| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.103% on VDD, 1.131% on VSS at the workload's power (1.38% and 1.41% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r10 and r11 sign-off |
+| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.43 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r11 sign-off |
 | Utilization at the floorplan | 54% | 53.91% | r10 |
-| Outline | 2:1, long east-west; die 48,600 to 48,900 um2 | die 312.660 x 156.330 um (48,878 um2), core 304.020 x 147.690 um | r10 sign-off goals |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, r10 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | sign-off coverage, r10 sign-off |
+| Outline | 2:1, long east-west; die 48,600 to 48,900 um2 | die 312.660 x 156.330 um (48,878 um2), core 304.020 x 147.690 um | r11 sign-off goals |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, r11 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | sign-off coverage, r11 sign-off |
 
 Open items stand in `signoff/pending` with their figures. The memory BIST test reads MBIST_STATUS long after a core reset has aborted a run, which catches the mutant that held `u_mbist.run_active_q` at 1 in its reset branch.
 
@@ -39,7 +39,7 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 | `make signoff` | The whole flow to GDS, the whole sign-off run and the project's own checks |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script; `make views-selftest` then shows that each read-back refuses a damaged view |
 
-The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r10's final database), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
+The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r11's final database), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
 
 ## Documents
 
