@@ -21,10 +21,11 @@ report_tns -digits 1
 
 set before [net_signatures]
 
-# Clock pin slew: swap the drivers of clock nets whose sinks see more than
-# 62 ps at SS to SLVT, which keeps footprint and pins. Sign-off's limit is the
-# kit's 60 ps at TT; on run r10's final database TT read 64.1 ps where SS
-# read 73.2 ps, so 62 ps at SS leaves about 5 ps at TT.
+# Swap slow clock leaf drivers
+# A driver whose sinks see more than 62 ps at SS goes to SLVT, which keeps
+# footprint and pins. Sign-off's limit is the kit's 60 ps at TT, and TT read
+# 64.1 ps where SS read 73.2 ps in run r10. The leaf's wire sets most of the
+# slew, so the swap gained only 1.8 ps there (run r11).
 set clock_slew_limit 62.0
 set clock_drivers [dict create]
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,4 +1,4 @@
-# Hold, slew and clock slew ECO of Straubing-DRE
+# Hold and slew ECO of Straubing-DRE
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
