@@ -22,7 +22,7 @@ The block is **not signed off**. Run r10 took the head RTL (commit 2d3b47e, the 
 
 Open items stand in `signoff/pending` with their figures. The memory BIST test reads MBIST_STATUS long after a core reset has aborted a run, which catches the mutant that held `u_mbist.run_active_q` at 1 in its reset branch.
 
-Detailed routing of this design takes 160 minutes at 11 threads and 33.6 GB (run r10), so two routing sessions do not fit on a 48 GB machine at once. The stages of run r10 from placement to the end of sign-off add up to about 4 hours, run one at a time in one build folder. A whole `make signoff` from a clean checkout has not yet been run in one go.
+Detailed routing of this design takes 160 minutes at 11 threads and 33.6 GB (run r10), so two routing sessions do not fit on a 48 GB machine at once. The stages of run r10 from placement to the end of sign-off add up to about 4 hours, run one at a time in one build folder. The hold stage's route of 721 changed nets (run r11) took 36 minutes for its first iteration alone, as long as the full route's, because the router visits every region of the die. A whole `make signoff` from a clean checkout has not yet been run in one go.
 
 ## Using the repository
 
