@@ -60,7 +60,7 @@ The detailed route kept the wires of every other net and their guides were taken
      - 26, 28, 12, 10 and 9 min
      - stopped in the sixth iteration, not converging
 
-Peak memory was 36.2 GB. Neither failing instance had a changed net, and neither stood next to a new cell: ``context_q[149]`` has all five of its nets kept, and its neighbour in the row is a hold buffer from the clock tree stage. The router had ripped both kept nets up and then found no access point on their pins. Why, and why the second attempt stayed at about 930 violations, is not known. A trial that kept the guides of every net, so that the router may reroute a kept net within its guides, was stopped at 20% of its first iteration to free the memory for this run's sign-off. A test of the same stage on run r10's own eco database was stopped at 70% of its first iteration to start this run.
+Peak memory was 36.2 GB. Neither failing instance had a changed net, and neither stood within 1 um of a new cell in its row: both flip-flops have all five of their nets kept, and ``context_q[149]``'s neighbour in the row is a hold buffer from the clock tree stage. The router had ripped both kept nets up and then found no access point on their pins. Why, and why the second attempt stayed at about 930 violations, is not known. A trial that kept the guides of every net, so that the router may reroute a kept net within its guides, was stopped at 20% of its first iteration to free the memory for this run's sign-off. A test of the same stage on run r10's own eco database was stopped at 70% of its first iteration to start this run.
 
 The hold stage is therefore not part of the flow (commit e4c6ab7). ``make hold`` runs it as a trial, and finish takes the eco stage's database.
 
