@@ -60,7 +60,7 @@ The detailed route kept the wires of every other net and their guides were taken
      - 26, 28, 12, 10 and 9 min
      - stopped in the sixth iteration, not converging
 
-Peak memory was 36.2 GB. Neither failing instance had a changed net, and neither stood within 1 um of a new cell in its row: both flip-flops have all five of their nets kept, and ``context_q[149]``'s neighbour in the row is a hold buffer from the clock tree stage. The router had ripped both kept nets up and then found no access point on their pins. Why, and why the second attempt stayed at about 930 violations, is not known. A trial that kept the guides of every net, so that the router may reroute a kept net within its guides, was stopped at 20% of its first iteration to free the memory for this run's sign-off. A test of the same stage on run r10's own eco database was stopped at 70% of its first iteration to start this run.
+Peak memory was 36.2 GB. Neither failing instance had a changed net, and neither stood within 1 um of a new cell in its row: both flip-flops have all five of their nets kept, and ``context_q[149]``'s neighbour in the row is a hold buffer from the clock tree stage. The router had ripped both kept nets up and then found no access point on their pins. Why, and why the second attempt stayed at about 930 violations, is not known. A trial that kept the guides of every net, so that the router may reroute a kept net within its guides, was first stopped at 20% of its first iteration to free the memory for this run's sign-off. Run again at 8 threads after the sign-off, it reached 90% of its first iteration with 2,782 violations (3,242 without the guides) and met the same DRT-1231 on ``context_q[149]`` SE. Its second attempt was still in its first iteration when this record was written. A test of the same stage on run r10's own eco database was stopped at 70% of its first iteration to start this run.
 
 The hold stage is therefore not part of the flow (commit e4c6ab7). ``make hold`` runs it as a trial, and finish takes the eco stage's database.
 
@@ -133,5 +133,5 @@ What is next
 ------------
 
 * Hold after routing without the router. Most misses are scan shift paths with no cell between the flip-flops and SRAM inputs whose clock arrives late once routed. A delay cell on every direct QN to SI connection whose hold slack at the clock tree stage is under about 25 ps, and a larger hold margin at the SRAM input pins before routing, would leave the routed design with no new cells to add.
-* The hold stage's route: keep the guides of every net (stopped trial above), and find why the second attempt stalled from the router's marker report of each iteration.
+* The hold stage's route: find why the router loses the access points of kept pins that no change touched, since keeping every net's guides did not avoid it, and why the second attempt stalled, from the router's marker report of each iteration.
 * Clock pin slew: split the one context read register leaf that is over the limit, before routing.
