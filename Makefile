@@ -33,9 +33,11 @@ signoff-early: $(DRE_BUILD)/4_place.odb
 # Continuous integration: sources, then the flow through placement
 ci: signoff-quick place signoff-early check-floorplan
 
-# Whole sign-off from a clean checkout, then the project's own scripts
+# Whole sign-off from a clean checkout, then the project's own scripts.
+# SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/dre
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/dre
 	$(MAKE) own-checks
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode,

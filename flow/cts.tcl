@@ -84,6 +84,73 @@ if {[llength $leaf_buffers] == 0} {
   error "cts: no leaf buffer found on the clk tree"
 }
 
+# Move stray sinks to the nearest leaf
+# The builder closes two free leaves with sinks from both ends of the block:
+# on run r11 clknet_leaf_2_clk_regs drove 12 registers at x = 8 to 14 um and
+# 4 at x = 124 to 127 um, whose routed wire gave 62.3 ps of clock pin slew at
+# TT. A register more than 50 um from the median of its leaf's registers goes
+# to the nearest other free leaf of the same tree that drives fewer than 20
+# sinks.
+set stray_limit [expr {50 * $dbu}]
+set leaf_sinks [dict create]
+foreach leaf $leaf_buffers {
+  set sinks {}
+  foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$load isClocked] && [[$load getInst] isPlaced]} {
+      lappend sinks $load
+    }
+  }
+  dict set leaf_sinks [$leaf getName] $sinks
+}
+proc tree_of {leaf} {
+  regsub {^clkbuf_leaf_[0-9]+_} [$leaf getName] {} tree
+  return $tree
+}
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set strays 0
+set first_sinks $leaf_sinks
+foreach leaf $leaf_buffers {
+  set sinks [dict get $first_sinks [$leaf getName]]
+  if {[llength $sinks] < 3} continue
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set mid_x [median $xs]
+  set mid_y [median $ys]
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    if {abs($x - $mid_x) + abs($y - $mid_y) <= $stray_limit} continue
+    set nearest ""
+    set best 1e18
+    foreach other $leaf_buffers {
+      if {$other eq $leaf || [llength [dict get $leaf_sinks [$other getName]]] >= 20} continue
+      if {[tree_of $other] ne [tree_of $leaf]} continue
+      lassign [$other getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $other
+      }
+    }
+    if {$nearest eq ""} continue
+    set target [[$nearest findITerm Y] getNet]
+    $sink disconnect
+    $sink connect $target
+    dict lappend leaf_sinks [$nearest getName] $sink
+    puts [format "cts: %s/%s moved from %s to %s, %.1f um from its driver" [[$sink getInst] getName] \
+      [[$sink getMTerm] getName] [$leaf getName] [$nearest getName] [expr {$best / double($dbu)}]]
+    incr strays
+  }
+}
+puts "cts: $strays stray sinks moved to a nearer leaf"
+
 # Drive each SRAM clock pin through two buffers: one beside the tree buffer
 # one level above the nearest leaf, on the net that drives it, and one in
 # the channel beside the clock pin, which sits at the far end of the macro

@@ -23,7 +23,7 @@ report_stage_usage 6_1_global
 
 # Repair timing on global-route parasitics
 estimate_parasitics -global_routing
-repair_electrical
+repair_electrical 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_1_congestion_design.rpt

@@ -147,9 +147,11 @@ proc set_routing_adjustments {} {
 # Repair slew and capacitance with a margin
 # Estimates before routing understate the routed wire, so that 780 pins of
 # run r05 routed over the slew limit of 0.32 ns after repair had passed them
-# (see the plan, Timing closure).
-proc repair_electrical {} {
-  repair_design -slew_margin 20 -cap_margin 20
+# (see the plan, Timing closure). Global route takes 30%: on run r11 a net
+# of 28 loads read 255.7 ps there, under the 20% margin's 256 ps, and 334 ps
+# once routed.
+proc repair_electrical {{margin 20}} {
+  repair_design -slew_margin $margin -cap_margin $margin
 }
 
 # Cells kept from repair. The HB delay cells, which the xp pattern catches,
