@@ -250,7 +250,7 @@ The tree is built in three steps.
         - 85.5 ps
         - 66.2 ps
 
-   Clusters of 12 add a level of the tree in places, which widens the spread, so 16 within 40 um are used.
+   Clusters of 12 add a level of the tree in places, which widens the spread, so 16 within 40 um are used. The builder closes a few free leaves with sinks from both ends of the block: on run r11's placement two leaves spanned about 115 um, and the four context read registers at the far end of one of them routed at 62.3 ps at TT. A register more than 50 um from the median of its leaf's registers is therefore moved to the nearest other leaf of the same tree that drives fewer than 20 sinks (15 registers on run r11's placement).
 2. The builder gives macros a tree of their own, which clocked the SRAMs about 170 ps ahead of the registers. The SRAM clock pins are therefore taken off the clock net before the tree is built and hung on the register tree after it. Each SRAM is driven through two buffers, the first on the net one level above the nearest free leaf buffer and the second in the channel beside the clock pin, which is at the north end of the macro, about 100 um from the logic.
 3. Each gated branch and each SRAM branch is then brought to the mean register arrival at SS. An SRAM that arrives late has its first buffer moved up the tree one level at a time, and a branch that arrives early gets BUFx4 delay buffers in front of its clock gate or SRAM pin, as long as each buffer brings its mean closer to the target. A delay buffer adds about 27 ps in front of a clock gate and 45 ps in front of an SRAM.
 
@@ -589,7 +589,37 @@ Repair after routing
 
 The routed clock and signal wires move arrival times by up to about 30 ps against the estimates before routing. In run r10, hold at FF went from +9.4 ps at global route to -23.1 ps on the routed extraction. Setup and slew are therefore repaired again on the extracted routed design.
 
-The eco stage keeps every wire. It swaps to SLVT the drivers of clock nets whose sinks see more than 62 ps of slew at SS, which leaves about 5 ps below the kit's 60 ps at TT (TT read 64.1 ps where SS read 73.2 ps in run r10). It then swaps the cells of the failing setup paths at SS, except those whose outputs have less than 15 ps of hold slack, and the drivers of slew and capacitance misses. A swap keeps the footprint and the pins, and the stage fails if a net's pins have moved.
+The eco stage keeps every wire. It swaps to SLVT the drivers of clock nets whose sinks see more than 62 ps of slew at SS, which leaves about 5 ps below the kit's 60 ps at TT (TT read 64.1 ps where SS read 73.2 ps in run r10). It then swaps the cells of the failing setup paths at SS, except those whose outputs have less than 15 ps of hold slack. Hold is then repaired the other way: each cell on a path with less than 3 ps of hold slack at FF goes one flavour slower (SLVT to LVT, LVT to RVT) if its outputs keep 30 ps of setup slack, and a cell whose swap costs setup is swapped back. On a scan shift path the launching register is the only cell. Last, the drivers of slew and capacitance misses go to SLVT. A swap keeps the footprint and the pins, and the stage fails if a net's pins have moved.
+
+On run r11's routed database the hold swaps changed 432 cells in two rounds. The flow's timing in ``func`` on the eco stage's extraction, one corner a session, without and with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup without
+     - Setup with
+     - Hold without
+     - Hold with
+   * - SS
+     - +2.3 ps
+     - +2.3 ps
+     - +6.2 ps
+     - +6.2 ps
+   * - TT
+     - +116.8 ps
+     - +109.7 ps
+     - -5.6 ps
+     - +5.3 ps
+   * - FF
+     - +184.4 ps
+     - +176.8 ps
+     - -19.7 ps
+     - -6.3 ps
+
+The FF misses left are SRAM inputs whose cells are all RVT already, such as ``u_mbist.g_ram[8].bus_addr_q[5]`` into ``u_cand_w0`` (the SRAM's clock arrives 65 ps after the register's), and scan shift paths whose launching register is RVT.
+
+Slew misses that appear with the routed wires need new cells, so slew is repaired at global route with a 30% margin, against 20% at placement and after the tree. In run r11 a net of 28 loads read 255.7 ps at global route, just under the 20% margin's 256 ps, and 334 ps once routed; the 30% margin took 315 buffers on 169 nets of run r11's tree.
 
 A hold stage that adds cells can be run after it (``make hold``), but it is not part of the flow yet. It repairs the remaining slew with a 5% margin and hold at SS, TT and FF with a 5 ps margin, on the eco stage's extraction, with the new nets estimated from placement. The new cells are legalized around the locked ones, and the changed nets lose their wires. The detailed router then routes those nets, with the guides of every kept net taken off. On run r11 the repair took hold at FF from -19.7 to +5.0 ps and the slew misses from 7 to 0 with 385 new cells on 721 nets, but the router twice ripped up a kept net whose pin it then found without an access point (DRT-1231), and after the second start it stayed at about 930 violations from its third iteration on. The stage is left out until its route converges, so the final database is the eco stage's.
 
