@@ -617,7 +617,29 @@ On run r11's routed database the hold swaps changed 432 cells in two rounds. The
      - -19.7 ps
      - -6.3 ps
 
-The FF misses left are SRAM inputs whose cells are all RVT already, such as ``u_mbist.g_ram[8].bus_addr_q[5]`` into ``u_cand_w0`` (the SRAM's clock arrives 65 ps after the register's), and scan shift paths whose launching register is RVT.
+The FF misses left are SRAM inputs whose cells are all RVT already, such as ``u_mbist.g_ram[8].bus_addr_q[5]`` into ``u_cand_w0`` (the SRAM's clock arrives 65 ps after the register's), and scan shift paths whose launching register is RVT. Each of them is a skew between two branches, so the stage then swaps clock buffers, which also keep their pins. For each path under 1 ps of hold slack at FF it tries, one buffer at a time, the buffers from the capturing register or SRAM up to the first cell that is not a buffer one flavour faster, and those of the launching register one flavour slower. A swap stays only if the endpoint gains, the worst hold slack and the number of hold paths under 1 ps get no worse, setup and its total negative slack get no worse, no setup path falls under 5 ps, and the register and SRAM clock pins that the buffer drives stay within 62 ps at SS or get no slower. The 5 ps rule is there because the stage's session, with both corners and the implementation constraints, reads setup about 3 ps away from sign-off's one-corner modes: without it, 37 swaps on run r11 took hold at FF to +1.1 ps but func setup at SS to -0.6 ps. With it, 35 swaps on run r11's database (a session of 17 minutes at 3 threads) gave, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup in func
+     - Setup in mbist
+     - Hold in func
+   * - SS
+     - +2.3 ps
+     - +3.1 ps
+     - +1.9 ps
+   * - TT
+     - +115.8 ps
+     - +115.8 ps
+     - +4.1 ps
+   * - FF
+     - +178.5 ps
+     - +178.5 ps
+     - +1.1 ps
+
+Most of the swaps are leaf and branch buffers of the context entries' gated clocks (entry 1, 4 and 6 faster; entries 0, 2, 5, 8, 10, 12 and 13 slower) and the SRAM branch of ``u_cand_w0`` (``sram_clkbuf_0_a`` and ``_b`` to SLVT).
 
 Slew misses that appear with the routed wires need new cells, so slew is repaired at global route with a 30% margin, against 20% at placement and after the tree. In run r11 a net of 28 loads read 255.7 ps at global route, just under the 20% margin's 256 ps, and 334 ps once routed; the 30% margin took 315 buffers on 169 nets of run r11's tree.
 

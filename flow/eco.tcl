@@ -200,6 +200,132 @@ puts [format "eco: %d cells made slower for hold, %d swapped back for setup, set
   [dict size $hold_swaps] $restored [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+
+# Repair the hold misses left by clock buffer swaps
+# A miss that the data path cannot fix is a skew between two branches: the
+# capturing register's clock is late, or the launching one's early. For each
+# path under 1 ps of hold slack at FF, the clock buffers from the capturing
+# register up to the first cell that is not a buffer go one flavour faster,
+# and those of the launching register one flavour slower, one buffer at a
+# time. A swap stays only if the endpoint gains, no other hold path falls
+# under 1 ps or below the worst, setup and its total negative slack get no
+# worse, no setup path falls under 5 ps, and the register and SRAM clock pins that the buffer drives stay
+# within 62 ps at SS, or get no slower where they were over it. On run r11's
+# eco database with the data path swaps, 37 buffer swaps without the 5 ps
+# setup rule took hold at FF from -6.3 ps on 12 endpoints to +1.1 ps, but
+# setup at SS in func, one corner a session as sign-off times it, from +2.3
+# to -0.6 ps: this session's setup differs from that by about 3 ps.
+proc flavour_step {master step} {
+  if {$step > 0} {
+    if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} stepped] ||
+        [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} stepped]} {
+      return $stepped
+    }
+  } elseif {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} stepped] ||
+            [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} stepped]} {
+    return $stepped
+  }
+  return ""
+}
+proc clock_buffers {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  set term ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] || ([[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk")} {
+      set term $iterm
+      break
+    }
+  }
+  set buffers {}
+  if {$term eq ""} {
+    return $buffers
+  }
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $buffers
+}
+proc hold_state {} {
+  set short [llength [find_timing_paths -path_delay min -slack_max 1 -group_path_count 10000 \
+    -endpoint_path_count 1]]
+  set tight [llength [find_timing_paths -path_delay max -slack_max 5 -group_path_count 10000 \
+    -endpoint_path_count 1]]
+  return [list [sta::worst_slack_cmd min] $short [sta::worst_slack_cmd max] \
+    [sta::total_negative_slack_cmd max] $tight]
+}
+proc clock_pin_slew {buffer} {
+  set worst 0.0
+  set net [get_nets [[[$buffer findITerm Y] getNet] getName]]
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    if {[string match {BUF*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set state [hold_state]
+set clock_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  set pairs {}
+  foreach path [find_timing_paths -path_delay min -slack_max 1 -group_path_count 200 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    lappend pairs [list [get_cells -of_objects [get_property $path startpoint]] \
+      [get_cells -of_objects $endpoint] $endpoint]
+  }
+  if {![llength $pairs]} break
+  set tried [dict create]
+  set gained 0
+  foreach pair $pairs {
+    lassign $pair start end endpoint
+    set candidates {}
+    foreach buffer [clock_buffers $end] {
+      lappend candidates [list $buffer 1]
+    }
+    foreach buffer [clock_buffers $start] {
+      lappend candidates [list $buffer -1]
+    }
+    foreach candidate $candidates {
+      lassign $candidate buffer step
+      set name [$buffer getName]
+      if {[dict exists $tried "$name $step"]} continue
+      dict set tried "$name $step" 1
+      set master [[$buffer getMaster] getName]
+      set stepped [flavour_step $master $step]
+      if {$stepped eq "" || [get_lib_cells -quiet $stepped] eq ""} continue
+      set cell [get_cells $name]
+      set endpoint_before [get_property $endpoint slack_min]
+      set slew_before [clock_pin_slew $buffer]
+      replace_cell $cell $stepped
+      set now [hold_state]
+      set keep [expr {[get_property $endpoint slack_min] > $endpoint_before + 0.05
+        && [lindex $now 0] >= [lindex $state 0] - 1e-14 && [lindex $now 1] <= [lindex $state 1]
+        && [lindex $now 2] >= min([lindex $state 2], 0.0) - 1e-14
+        && [lindex $now 3] >= [lindex $state 3] - 1e-14 && [lindex $now 4] <= [lindex $state 4]
+        && [clock_pin_slew $buffer] <= max(62.0, $slew_before)}]
+      if {$keep} {
+        set state $now
+        incr clock_swaps
+        incr gained
+        puts [format "eco: clock buffer %s from %s to %s, hold %.2f ps, %d endpoints under 1 ps" \
+          $name $master $stepped [expr {[lindex $now 0] * 1e12}] [lindex $now 1]]
+      } else {
+        replace_cell $cell $master
+      }
+    }
+  }
+  if {!$gained} break
+}
+puts [format "eco: %d clock buffers swapped for hold, setup %.1f ps, hold %.1f ps" $clock_swaps \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 # Swap the drivers of nets over the slew or capacitance limit
 # The SLVT flavour drives harder on the same footprint.
 proc electrical_violators {} {

@@ -34,7 +34,7 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 | `make place` | Synthesis, floorplan, power grid, scan insertion and placement into `build/dre/` |
 | `make ci` | What CI runs after `make test`: sign-off of the sources and mutants, the flow through placement, the early sign-off and the floorplan check |
 | `make route` | The clock trees, global routing and detailed routing; `DRT_END_ITER=N` stops the router after N iterations for a first look at a dirty layout |
-| `make eco` | Swaps to SLVT, on the route stage's parasitics, the drivers of clock nets with slow clock pins, the cells of failing setup paths at SS and the drivers of slew and capacitance misses. These swaps keep every routed wire, and the stage fails if one moved a pin |
+| `make eco` | Threshold swaps on the route stage's parasitics: the drivers of clock nets with slow clock pins and the cells of failing setup paths at SS to SLVT, the cells of short hold paths at FF one flavour slower, clock buffers on the branches of the hold misses left, and the drivers of slew and capacitance misses to SLVT. These swaps keep every routed wire, and the stage fails if one moved a pin |
 | `make hold` | A trial stage outside the flow: repairs the remaining slew misses and hold at SS, TT and FF on the eco stage's parasitics, legalizes the new cells and routes only the changed nets again. Its route did not converge on run r11, so `make signoff` does not run it |
 | `make signoff` | The whole flow to GDS, the whole sign-off run and the project's own checks |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script; `make views-selftest` then shows that each read-back refuses a damaged view |
