@@ -49,3 +49,42 @@ Its database was filled and streamed, and sign-off judged slack, clocks and elec
         12 of 20946 endpoints miss, by 0.02344 ns in all
 
 against -19.7 ps on 112 endpoints at FF and -5.6 ps on 10 at TT without the swaps. The worst path has all three of its cells in RVT already (the register's clock to QN went from 32.8 to 39.7 ps, the path from 311.8 to 325.3 ps), and its SRAM's clock arrives at 285.5 ps against the register's 220.7 ps. The clock pin slew (62.3 ps) and the 7 slew pins are unchanged there, as expected, since their fixes act before routing.
+
+Clock buffer swaps for hold (commit 07d3b9a), on run r11's database
+-------------------------------------------------------------------
+
+The misses left are skews between branches, so the eco stage then swaps clock buffers one at a time (see the plan, Repair after routing). A first version without the 5 ps setup guard took hold at FF to +1.1 ps with 37 swaps, but func setup at SS, one corner a session, to -0.6 ps. With the guard, 35 swaps; the eco database with both kinds of hold swaps was filled, streamed and judged by ``signoff run --only slack,clocks,electrical`` (checkout e999cd4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run r11
+     - With the data path swaps
+     - With the clock buffer swaps as well
+   * - setup, func/SS
+     - +2.3 ps
+     - +2.3 ps
+     - +2.3 ps (``u_context.drain_select[23]`` into ``u_ctx_b1_lo`` wd_in[103])
+   * - setup, mbist/SS
+     - +8.3 ps
+     - +8.3 ps
+     - +8.3 ps
+   * - hold, FF
+     - -19.7 ps, 112 endpoints
+     - -6.3 ps, 12
+     - +1.1 ps (``u_verify.select_stamp[56]`` into ``[57]`` SI)
+   * - hold, TT
+     - -5.6 ps, 10
+     - +5.3 ps
+     - +4.1 ps
+   * - hold, SS
+     - +2.3 ps
+     - +2.2 ps
+     - +1.9 ps
+   * - port skew, func/SS
+     - 28.1 ps
+     - 28.1 ps
+     - 30.9 ps (limit 45.45 ps)
+
+Slack then passed every item; it showed FAIL only because the pending row ``dre:slack`` covered nothing. The clock pin slew (62.3 ps) and the 7 slew pins stayed, since their fixes act before routing.
