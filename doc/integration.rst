@@ -366,5 +366,5 @@ Open items
 * The SRAM is the kit's ``fakeram_256x128``, which has a typical Liberty only and no layout. Every SRAM timing and power figure is an estimate, and the GDS holds empty SRAM cells.
 * The timing models cover ``func`` only.
 
-* Run r10 is not signed off, and neither is run r11, which differs from it only by three clock leaf drivers swapped to SLVT. On run r11, setup passes in every mode and corner (+2.3 ps at SS in ``func``). Hold misses by 19.7 ps at FF (112 endpoints) and 5.6 ps at TT, worst on an SRAM address pin driven by a memory BIST bus register. Seven pins are over the 0.32 ns slew limit (worst 0.334 ns), and four clock pins have 62.3 ps of slew at TT against 60 ps. *Straubing-DRE runs*, runs r10 and r11, give the sign-off figures, with 61.43 mW at TT on the peak workload and a static drop of 1.10% on VDD and 1.13% on VSS (estimates).
+* No run is signed off. The views here are run r10's. The latest database, run r13 (run r12's routed design through the eco stage with clock buffer swaps), passes setup in every mode and corner (+0.3 ps at SS in ``func``), the clock pin slew (49.0 ps at TT) and every slew limit. Hold misses by 14.4 ps at SS, 10.6 ps at TT and 9.7 ps at FF on the path from ``scan_in[0]`` to the first register of its chain, with the port's minimum input delay of 0 ps counted from the block's mean clock arrival, and by 1.0 ps at FF on one SRAM address pin. Until this closes, drive ``scan_in[0]`` with at least 15 ps of hold margin at the port. *Straubing-DRE runs*, runs r12 and r13, give the sign-off figures, with 61.46 mW at TT on the peak workload and a static drop of 1.12% on VDD and 1.34% on VSS (estimates). Run r13's views were not built.
 * A hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound (*Straubing-DRE interface*).

@@ -88,3 +88,127 @@ The misses left are skews between branches, so the eco stage then swaps clock bu
      - 30.9 ps (limit 45.45 ps)
 
 Slack then passed every item; it showed FAIL only because the pending row ``dre:slack`` covered nothing. The clock pin slew (62.3 ps) and the 7 slew pins stayed, since their fixes act before routing.
+
+The clean run (r12, commit e999cd4)
+-----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone, ``build`` linked to an empty folder, 8 threads for the flow and 11 for detailed routing. It ran in one go in 4 h 32 min of wall clock, peak 34.6 GB (the detailed router).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Time
+     - Peak
+   * - synthesis
+     - 15:14:39
+     - 2.5 min
+     -
+   * - floorplan and grid
+     - 15:16:44
+     - 2 min
+     -
+   * - placement
+     - 15:23:48
+     - 423 s
+     - 2.5 GB
+   * - clock trees
+     - 15:32:52
+     - 542 s
+     - 2.9 GB
+   * - global route
+     - 15:38:15
+     - 336 s
+     - 2.9 GB
+   * - detailed route
+     - 18:44:59
+     - 11,258 s (187 min)
+     - 33.8 GB
+   * - eco
+     - 18:52:35
+     - 584 s
+     - 4.3 GB
+   * - fill, extraction, GDS and the stage's timing reports
+     - 19:11:19
+     - 18.7 min
+     - 3.4 GB
+   * - sign-off (8 cores)
+     - 19:44:46
+     - 33.5 min
+     -
+
+Detailed route: 26,579, 4,887, 3,702, 89, 38, 23, 19, 18, 18 and 0 violations over ten iterations (run r10: seven), 801,840 um of wire, 835,442 vias. The ninth iteration alone took 23 minutes.
+
+What the three changes did:
+
+* Clocks: 15 stray sinks moved (``cts: 15 stray sinks moved to a nearer leaf``). Clock pin slew at TT 49.0 ps, no pin over 60 ps (run r11: 62.3 ps, 4 pins). Port skew 24.9 ps, skew 55.1 ps, mean latency 381.6 ps at SS.
+* Electrical: the global route repair inserted 301 buffers on 162 nets (``RSZ-0038``); no slew or capacitance miss is left in any mode or corner, worst 0.273 ns at TT (run r11: 7 pins, 0.334 ns).
+* Slack: 230 cells made slower for hold in the eco stage (flow view: hold -9.6 ps at FF after them). Setup passes: +0.3 ps func/SS, +5.2 ps mbist/SS, +122.4 ps TT, +179.9 ps FF.
+
+Sign-off:
+
+::
+
+   SIGNOFF FAIL dre (not signed off): 25 passed; failed: clocks, electrical; open: slack
+
+Clocks and electrical failed only because their rows in ``signoff/pending``, written for run r11, now cover nothing (``nothing fails under the pending row dre:clocks: remove the row``); every measured item of both passes. The rows are removed for the later runs. Slack is open on hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold, every mode
+     - Worst path
+   * - SS
+     - -14.5 ps, 1 endpoint
+     - ``scan_in[0]`` into ``u_input.buffer_word[4]`` SI
+   * - TT
+     - -10.7 ps, 1 endpoint
+     - the same
+   * - FF
+     - -10.1 ps, 3 endpoints
+     - the same, and SRAM and scan shift paths
+
+The ``scan_in[0]`` path is a port path: sign-off counts its 0 ps minimum input delay from the clock of a register near the mean arrival (``u_candidate.read_records[229]``, 355.5 ps at SS), and the chain's first register is clocked later. The flow's sessions did not show this path as short (on run r11's database sign-off read it +2.2 ps at SS), so neither hold step of the eco stage touched it. Because ``make signoff`` stops at the failed sign-off, the project's own checks did not run on this database. Drc, routing (0 violations), lvs, equiv, gatesim, crossings, rtl, bench, coverage (100% lines, 99.63% branches), mutants (100%, 100%), ir (1.12% VDD, 1.132% VSS at the workload's power, estimate), power (61.45 mW, 38.24 mW in the SRAMs, estimate) and the outline goal (48,878 um2) pass.
+
+Run r13: the eco stage's clock buffer swaps on run r12's routed database (commit 07d6dd7)
+-----------------------------------------------------------------------------------------
+
+Run r13 takes run r12's build folder up to the route stage (copied, so that the stage stamps find every input of synthesis to detailed routing unchanged) into a clone of commit 07d3b9a, whose only flow change against e999cd4 is the eco stage. ``make finish`` there reran only the eco stage, fill and GDS (32 min, 4.4 GB). The clone was then brought to commit 07d6dd7, which removes the stale clocks and electrical rows from ``signoff/pending`` and changes no flow input, and ``make signoff SIGNOFF_FLAGS=--record`` ran the sign-off and the project's own checks on the same database. This is not a run from a clean checkout.
+
+::
+
+   eco: 230 cells made slower for hold, 0 swapped back for setup, setup -1.4 ps, hold -9.6 ps
+   eco: 13 clock buffers swapped for hold, setup 0.2 ps, hold -1.0 ps
+   SIGNOFF OPEN dre (not signed off): 27 passed; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run r13
+     - Run r12
+   * - setup
+     - pass: +0.3 ps func/SS, +5.1 ps mbist/SS, +127.8 ps TT, +182.7 ps FF
+     - +0.3 ps, +5.2 ps, +122.4 ps, +179.9 ps
+   * - hold
+     - -14.4 ps SS, -10.6 ps TT (1 endpoint, ``scan_in[0]`` into ``u_input.buffer_word[4]`` SI); -9.7 ps FF (2: the same, and ``u_mbist.g_ram[8].bus_addr_q[5]`` into ``u_cand_w0`` addr_in[5] at -1.0 ps)
+     - -14.5 ps SS, -10.7 ps TT, -10.1 ps FF (3 endpoints)
+   * - clocks
+     - pass: clock pin slew 49.0 ps at TT, port skew 24.9 ps, skew 72.9 ps, mean latency 381.7 ps at SS
+     - items pass (row stale): 49.0 ps, 24.9 ps, 55.1 ps
+   * - electrical
+     - pass: worst 0.273 ns
+     - items pass (row stale)
+   * - ir at the workload's power
+     - 1.12% VDD, 1.337% VSS at ``clkdelay_1`` (estimate)
+     - 1.12%, 1.132%
+   * - power at TT
+     - 61.46 mW, 38.24 mW in the SRAMs (estimate)
+     - 61.45 mW
+   * - drc, routing, lvs, equiv, gatesim, crossings, rtl, bench, coverage, mutants, goals
+     - pass
+     - pass
+
+The clock buffer swaps closed every flop-to-flop hold miss that the flow's session sees, and the SRAM address path to within 1.0 ps, where every cell of its data path and of its SRAM branch is at its slowest or fastest flavour. The port path from ``scan_in[0]`` is left: the flow's sessions time it against a different reference than sign-off, so they do not see it. Both need cells before routing: a hold margin on the scan input ports counted as sign-off counts them, and an earlier SRAM branch for ``u_cand_w0``.

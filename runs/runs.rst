@@ -111,3 +111,19 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0
      - 0 by the router; the hold stage's route stopped at 931
      - 26,291 um2 with macros (59% utilization), 61,519 cells
+   * - r12
+     - one ``make signoff`` from a clean clone of commit e999cd4 in 4 h 32 min (stray clock sinks moved, 30% slew margin at global route, eco hold swaps of data path cells): SIGNOFF FAIL only on the stale pending rows of clocks and electrical, whose items all pass; slack open on hold
+     - +0.3 at sign-off (func/SS)
+     - 0 at sign-off
+     - -14.5 at sign-off (SS, ``scan_in[0]`` port path), -10.1 at FF (3 endpoints)
+     - 0
+     - 0 by the router after ten iterations (26,579 after the first), 187 min at 11 threads, 33.8 GB
+     - 26,119 um2 with macros (58.6% utilization), 61,575 cells
+   * - r13
+     - run r12's routed database through the eco stage with clock buffer hold swaps (commit 07d3b9a), fill, GDS and the whole sign-off run with the stale rows removed (07d6dd7): SIGNOFF OPEN, 27 passed, only slack open
+     - +0.3 at sign-off (func/SS)
+     - 0 at sign-off
+     - -14.4 at sign-off (SS, 1 endpoint, ``scan_in[0]`` port path), -9.7 at FF (2 endpoints)
+     - 0
+     - 0 by the router (run r12's route)
+     - 26,119 um2 with macros (58.6% utilization), 61,575 cells

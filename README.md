@@ -2,27 +2,27 @@
 
 Straubing-DRE is the rule dependency resolver of an application-identification processor, one of four in the chip, one per match-engine cluster. It takes one hit per cycle on a 64-bit valid/ready stream, records the hit in a 256-bit Bloom context of its flow (1,024 flows in eight SRAMs), reads the hit's candidate bucket from four more SRAMs, checks each candidate rule against the flow's history and sends the rules that fire on a 64-bit event stream. Configuration packets travel in-band on the hit stream. The block is a flat ASAP7 design at 1.1 GHz with about 50,000 standard cells and 12 `fakeram_256x128` macros, with full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r11 before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge](runs/img/r11_eco.png)
+![Routed layout of run r13 before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge](runs/img/r13_eco.png)
 
-The block is **not signed off**. Run r10 took the head RTL (commit 2d3b47e, the hit decoded behind the HASH register) on the fixed 2:1 outline through placement, the clock trees, global and detailed routing (no router violations), an eco stage that swaps threshold flavours only, fill and GDS. Run r11 is the same routed database with the eco stage's new clock driver swaps. The whole sign-off run on r11's final database gave SIGNOFF OPEN with 25 checks passed, setup among them in every mode and corner (+2.3 ps at SS), and drc, routing, lvs, equiv, gatesim on both netlists, crossings, ir, power and the outline goal. Open in `signoff/pending`: hold (-19.7 ps at FF into an SRAM address pin, 112 endpoints, and -5.6 ps at TT), electrical (7 pins over the slew limit, worst 0.334 ns) and clocks (4 clock pins at 62.3 ps of slew at TT against 60 ps). These need new cells after routing. A hold stage that adds them (`make hold`) repaired hold to +5.0 ps and every slew miss, but its detailed route of the changed nets did not converge, so it is left out of the flow (run r11). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+The block is **not signed off**. Run r12 was one `make signoff` from a clean clone of commit e999cd4: the head RTL (commit 2d3b47e) on the fixed 2:1 outline through placement, the clock trees, global and detailed routing (no router violations), the eco stage of threshold swaps, fill, GDS and the whole sign-off run, in 4 h 32 min. Run r13 is r12's routed database through the later eco stage (commit 07d3b9a), which also swaps clock buffers for hold, and the whole sign-off run with the pending rows brought up to date (commit 07d6dd7); it is not a clean-checkout run. r13's sign-off gave SIGNOFF OPEN with 27 checks passed: setup in every mode and corner (+0.3 ps at SS), clock pin slew (49.0 ps at TT), every slew and capacitance limit, drc, routing, lvs, equiv, gatesim on both netlists, crossings, ir, power and the outline goal. Open in `signoff/pending`: hold, -14.4 ps at SS, -10.6 ps at TT and -9.7 ps at FF on the port path from `scan_in[0]` to the first register of its chain, which the flow's own timing does not see, and -1.0 ps at FF on one SRAM address pin. r12's own verdict was SIGNOFF FAIL, only because the pending rows for clocks and electrical that it carried covered nothing any more. Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +2.3 ps in func, +8.3 ps in mbist; +129.8 ps at TT, +188.8 ps at FF | r11 sign-off, 2d3b47e RTL |
-| Hold at FF | WNS >= 0 | -19.7 ps, 112 endpoints (-5.6 ps at TT, +2.3 ps at SS); open | r11 sign-off |
-| Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r11 sign-off and head RTL |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +0.3 ps in func, +5.1 ps in mbist; +127.8 ps at TT, +182.7 ps at FF | r13 sign-off, 2d3b47e RTL |
+| Hold at FF | WNS >= 0 | -9.7 ps, 2 endpoints (-10.6 ps at TT, -14.4 ps at SS, one port path from `scan_in[0]`); open | r13 sign-off |
+| Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r13 sign-off and head RTL |
 | Hit-to-event latency | 10 cycles at most | 7 in the workload, transfer to transfer; 7 to 10 when a bucket and its chained bucket all fire; 11 for a four-word hit that cuts a configuration packet short (open, `latency_cut_packet`) | `+test=workload`, `+test=chain`, `+test=config`, head RTL |
-| SLVT share | 35% of instances at most | 4.56% of the final database's standard cells (scripts/vt_share.tcl) | r11 final |
-| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.103% on VDD, 1.131% on VSS at the workload's power (1.38% and 1.41% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r10 and r11 sign-off |
-| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.43 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r11 sign-off |
+| SLVT share | 35% of instances at most | 4.56% of run r11's final standard cells (scripts/vt_share.tcl); r13's own checks below | r11 final, r13 |
+| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.12% on VDD, 1.337% on VSS at the workload's power (1.40% and 1.67% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r13 sign-off |
+| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.46 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r13 sign-off |
 | Utilization at the floorplan | 54% | 53.91% | r10 |
-| Outline | 2:1, long east-west; die 48,600 to 48,900 um2 | die 312.660 x 156.330 um (48,878 um2), core 304.020 x 147.690 um | r11 sign-off goals |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, r11 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | sign-off coverage, r11 sign-off |
+| Outline | 2:1, long east-west; die 48,600 to 48,900 um2 | die 312.660 x 156.330 um (48,878 um2), core 304.020 x 147.690 um | r13 sign-off goals |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, r13 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | sign-off coverage, r13 sign-off |
 
 Open items stand in `signoff/pending` with their figures. The memory BIST test reads MBIST_STATUS long after a core reset has aborted a run, which catches the mutant that held `u_mbist.run_active_q` at 1 in its reset branch.
 
-Detailed routing of this design takes 160 minutes at 11 threads and 33.6 GB (run r10), so two routing sessions do not fit on a 48 GB machine at once. The stages of run r10 from placement to the end of sign-off add up to about 4 hours, run one at a time in one build folder. The hold stage's route of 721 changed nets (run r11) took 36 minutes for its first iteration alone, as long as the full route's, because the router visits every region of the die. A whole `make signoff` from a clean checkout has not yet been run in one go.
+One `make signoff` from a clean checkout took 4 h 32 min of wall clock in run r12, at 8 threads and 11 for detailed routing, which alone took 187 minutes and 33.8 GB; two routing sessions do not fit on a 48 GB machine at once. Stage times and peaks are in runs/r12_release.rst.
 
 ## Using the repository
 
@@ -39,7 +39,7 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 | `make signoff` | The whole flow to GDS, the whole sign-off run and the project's own checks |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script; `make views-selftest` then shows that each read-back refuses a damaged view |
 
-The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r11's final database), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
+The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r13's final database, `make signoff SIGNOFF_FLAGS=--record`), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
 
 ## Documents
 
