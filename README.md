@@ -12,7 +12,7 @@ The block is **not signed off**. Run r12 was one `make signoff` from a clean clo
 | Hold at FF | WNS >= 0 | -9.7 ps, 2 endpoints (-10.6 ps at TT, -14.4 ps at SS, one port path from `scan_in[0]`); open | r13 sign-off |
 | Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r13 sign-off and head RTL |
 | Hit-to-event latency | 10 cycles at most | 7 in the workload, transfer to transfer; 7 to 10 when a bucket and its chained bucket all fire; 11 for a four-word hit that cuts a configuration packet short (open, `latency_cut_packet`) | `+test=workload`, `+test=chain`, `+test=config`, head RTL |
-| SLVT share | 35% of instances at most | 4.56% of run r11's final standard cells (scripts/vt_share.tcl); r13's own checks below | r11 final, r13 |
+| SLVT share | 35% of instances at most | 4.49% of the final database's standard cells (scripts/vt_share.tcl) | r13 final |
 | Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.12% on VDD, 1.337% on VSS at the workload's power (1.40% and 1.67% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r13 sign-off |
 | Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.46 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r13 sign-off |
 | Utilization at the floorplan | 54% | 53.91% | r10 |
