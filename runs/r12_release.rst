@@ -213,4 +213,9 @@ Run r13 takes run r12's build folder up to the route stage (copied, so that the 
 
 The project's own checks pass on run r13's final database: xcheck on the RTL and the netlist, scan shift of 16 chains of 598 to 599 flops with no error, and SLVT at 4.49% of the 61,575 standard cells (RVT 0.47%). The sign-off and own checks took 39.7 min.
 
+The static drop maps of run r13, drawn by scripts/ir_map.py from sign-off's per-instance voltages at the workload's power (estimates): the worst drop is 7.84 mV (1.12%) on VDD at ``sram_clkbuf_6_b`` and 9.36 mV (1.337%) on VSS at ``clkdelay_1``, both in the SRAM clock branches by the north edge, farthest from the bumps. Scaled to 1.25 times that power they are 1.40% and 1.67%, against 3%.
+
+.. image:: img/r13_ir_VDD.png
+.. image:: img/r13_ir_VSS.png
+
 The clock buffer swaps closed every flop-to-flop hold miss that the flow's session sees, and the SRAM address path to within 1.0 ps, where every cell of its data path and of its SRAM branch is at its slowest or fastest flavour. The port path from ``scan_in[0]`` is left: the flow's sessions time it against a different reference than sign-off, so they do not see it. Both need cells before routing: a hold margin on the scan input ports counted as sign-off counts them, and an earlier SRAM branch for ``u_cand_w0``.
