@@ -219,3 +219,10 @@ The static drop maps of run r13, drawn by scripts/ir_map.py from sign-off's per-
 .. image:: img/r13_ir_VSS.png
 
 The clock buffer swaps closed every flop-to-flop hold miss that the flow's session sees, and the SRAM address path to within 1.0 ps, where every cell of its data path and of its SRAM branch is at its slowest or fastest flavour. The port path from ``scan_in[0]`` is left: the flow's sessions time it against a different reference than sign-off, so they do not see it. Both need cells before routing: a hold margin on the scan input ports counted as sign-off counts them, and an earlier SRAM branch for ``u_cand_w0``.
+
+What is next
+------------
+
+* The ``scan_in[0]`` port path: time the scan input ports in the flow against the same reference as sign-off, so that the tree stage's hold repair and the eco stage see the path, and give the chain's first register's input a delay cell before routing.
+* The SRAM branch of ``u_cand_w0``: its clock arrives about 60 ps after the registers that drive its address once routed. Aim the branch a little earlier at the tree stage, or give its inputs a larger hold margin there.
+* Then one ``make signoff`` from a clean checkout of the head, which takes about 4.5 hours.
