@@ -375,6 +375,21 @@ report_worst_slack -min -digits 1
 # endpoints missed the margin and the repair stopped after 64 buffers
 # (RSZ-0064).
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_iterations 300 -verbose
+
+# Scan input ports take 50 ps more hold margin, in this session only. On run
+# r13, scan_in[0] into u_input.buffer_word[4] SI read +31.2 ps at SS here
+# and -14.4 ps at sign-off: the flow's multi-corner session counts the port
+# from a reference 20 ps later at SS than sign-off's single-corner session,
+# and the placement estimate gave the port's wires 24 ps more delay than
+# routing. The same path keeps 515 ps of setup slack in func.
+set_input_delay {*}[at_mean_arrival clk] -min -50 [get_ports scan_in*]
+# The SRAM inputs take 10 ps more, in this session only, through an
+# uncertainty of 18 ps on the SRAM clock pins, which replaces the clock's 8.
+# On run r13, 5% of the SRAM input pins lost more than 21 ps of hold from
+# here to routing at FF (placement estimates of their long wires): the worst,
+# u_cand_w0 addr_in[5], read +13.1 ps here and -1.0 ps at sign-off after the
+# eco swaps.
+set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells *u_macro] -filter "name==clk"]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells

@@ -55,7 +55,9 @@ puts "eco: $clock_swaps clock drivers swapped to SLVT for clock pin slew"
 # A swap to the SLVT flavour keeps the footprint and the pins, so every wire
 # stays as routed and the setup repair needs no router. Each round takes the
 # cells of the failing paths at SS, leaves out those whose outputs have less
-# than 15 ps of hold slack, and swaps the rest.
+# than 15 ps of hold slack, and swaps the rest. Paths under 5 ps count as
+# failing: run r12's eco ended at -1.4 ps here and sign-off read +0.3 ps.
+set setup_target 5.0
 proc faster_flavour {master} {
   if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
     return ""
@@ -78,7 +80,7 @@ proc output_hold_slack {cell} {
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 5000 \
-    -endpoint_path_count 1 -slack_max 0]
+    -endpoint_path_count 1 -slack_max $setup_target]
   if {![llength $paths]} break
   # Name the cells first: a hold query retimes the design and frees the paths
   set on_paths [dict create]
