@@ -256,7 +256,22 @@ The tree is built in three steps.
 
 The ``tck`` tree is built the same way and serves only the TAP. The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival of the built tree.
 
-Hold is repaired after the tree with a margin of 10 ps on placement estimates. Hold misses that appear with the routed wires are still open (see `Repair after routing`_). A margin of 25 ps after the tree left 11,056 endpoints inside the margin, and the repair stopped after 64 buffers.
+Hold is repaired after the tree with a margin of 10 ps on placement estimates. A margin of 25 ps after the tree left 11,056 endpoints inside the margin, and the repair stopped after 64 buffers. Two groups of endpoints lost more than that between the tree and sign-off in run r13, and the tree stage's session gives them more margin, for its own hold repair only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Extra margin
+     - Reason (run r13)
+   * - Registers behind the ``scan_in`` ports
+     - 50 ps, as a minimum input delay of -50 ps
+     - ``scan_in[0]`` into ``u_input.buffer_word[4]`` read +31.2 ps at SS after the tree and -14.4 ps at sign-off. The flow's session with both corners counts the port from a register clock about 20 ps later than sign-off's one-corner session does, and the placement estimate gave the port's wires 24 ps more delay than routing. The path keeps 515 ps of setup slack.
+   * - SRAM inputs
+     - 10 ps, as a hold uncertainty of 18 ps on the SRAM clock pins in place of 8
+     - Of 1,656 SRAM input pins, 5% lost more than 21 ps of hold at FF from the tree to the routed extraction, mostly from the placement estimates of their long wires. ``u_cand_w0`` ``addr_in[5]`` read +13.1 ps after the tree and -1.0 ps at sign-off.
+
+The later stages read the constraints again without these margins. Hold misses that appear with the routed wires are repaired by the eco stage (see `Repair after routing`_).
 
 Resets
 ~~~~~~
@@ -589,7 +604,7 @@ Repair after routing
 
 The routed clock and signal wires move arrival times by up to about 30 ps against the estimates before routing. In run r10, hold at FF went from +9.4 ps at global route to -23.1 ps on the routed extraction. Setup and slew are therefore repaired again on the extracted routed design.
 
-The eco stage keeps every wire. It swaps to SLVT the drivers of clock nets whose sinks see more than 62 ps of slew at SS, which leaves about 5 ps below the kit's 60 ps at TT (TT read 64.1 ps where SS read 73.2 ps in run r10). It then swaps the cells of the failing setup paths at SS, except those whose outputs have less than 15 ps of hold slack. Hold is then repaired the other way: each cell on a path with less than 3 ps of hold slack at FF goes one flavour slower (SLVT to LVT, LVT to RVT) if its outputs keep 30 ps of setup slack, and a cell whose swap costs setup is swapped back. On a scan shift path the launching register is the only cell. Last, the drivers of slew and capacitance misses go to SLVT. A swap keeps the footprint and the pins, and the stage fails if a net's pins have moved.
+The eco stage keeps every wire. It swaps to SLVT the drivers of clock nets whose sinks see more than 62 ps of slew at SS, which leaves about 5 ps below the kit's 60 ps at TT (TT read 64.1 ps where SS read 73.2 ps in run r10). It then swaps the cells of the setup paths under 5 ps at SS, except those whose outputs have less than 15 ps of hold slack. Hold is then repaired the other way: each cell on a path with less than 3 ps of hold slack at FF goes one flavour slower (SLVT to LVT, LVT to RVT) if its outputs keep 30 ps of setup slack, and a cell whose swap costs setup is swapped back. On a scan shift path the launching register is the only cell. Last, the drivers of slew and capacitance misses go to SLVT. A swap keeps the footprint and the pins, and the stage fails if a net's pins have moved.
 
 On run r11's routed database the hold swaps changed 432 cells in two rounds. The flow's timing in ``func`` on the eco stage's extraction, one corner a session, without and with them:
 
