@@ -328,6 +328,89 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts [format "eco: %d clock buffers swapped for hold, setup %.1f ps, hold %.1f ps" $clock_swaps \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Repair the setup misses left by clock buffer swaps
+# The setup swaps stop where every cell of a path is SLVT already or keeps
+# too little hold slack. Such a path between two registers or SRAMs then
+# takes time from the clock: for each one under 5 ps of setup slack at SS,
+# the clock buffers of the capturing register or SRAM go one flavour slower
+# and those of the launching register one flavour faster, one buffer at a
+# time. A swap stays only if the endpoint gains, the worst setup slack and
+# its total negative slack get no worse, the worst hold slack stays at its
+# value or at 1 ps if that is lower, no further hold path falls under 1 ps,
+# and the clock pins that the buffer drives keep the slew rule above. Port
+# paths are left out: this session counts the hit port from another clock
+# reference than sign-off, and on run r14's eco database it read -17.3 ps
+# on hit_data[7] into u_config.hash_bucket[4], which sign-off passed. Run
+# r14's one sign-off miss was u_context.drain_select[10] into u_ctx_b0_lo
+# wd_in[76], -0.3 ps at SS, whose data cells are all SLVT already.
+set setup_clock_target $setup_target
+proc setup_state {} {
+  set short [llength [find_timing_paths -path_delay min -slack_max 1 -group_path_count 10000 \
+    -endpoint_path_count 1]]
+  return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
+    [sta::worst_slack_cmd min] $short]
+}
+set state [setup_state]
+set setup_clock_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  set pairs {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_clock_target -group_path_count 200 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+    set end [get_cells -quiet -of_objects $endpoint]
+    if {$start ne "" && $end ne ""} {
+      lappend pairs [list $start $end $endpoint]
+    }
+  }
+  if {![llength $pairs]} break
+  set tried [dict create]
+  set gained 0
+  foreach pair $pairs {
+    lassign $pair start end endpoint
+    set candidates {}
+    foreach buffer [clock_buffers $end] {
+      lappend candidates [list $buffer -1]
+    }
+    foreach buffer [clock_buffers $start] {
+      lappend candidates [list $buffer 1]
+    }
+    foreach candidate $candidates {
+      lassign $candidate buffer step
+      set name [$buffer getName]
+      if {[dict exists $tried "$name $step"]} continue
+      dict set tried "$name $step" 1
+      set master [[$buffer getMaster] getName]
+      set stepped [flavour_step $master $step]
+      if {$stepped eq "" || [get_lib_cells -quiet $stepped] eq ""} continue
+      set cell [get_cells $name]
+      set endpoint_before [get_property $endpoint slack_max]
+      set slew_before [clock_pin_slew $buffer]
+      replace_cell $cell $stepped
+      set now [setup_state]
+      set keep [expr {[get_property $endpoint slack_max] > $endpoint_before + 0.05
+        && [lindex $now 0] >= [lindex $state 0] - 1e-14
+        && [lindex $now 1] >= [lindex $state 1] - 1e-14
+        && [lindex $now 2] >= min([lindex $state 2], 1e-12) - 1e-14
+        && [lindex $now 3] <= [lindex $state 3]
+        && [clock_pin_slew $buffer] <= max(62.0, $slew_before)}]
+      if {$keep} {
+        set state $now
+        incr setup_clock_swaps
+        incr gained
+        puts [format "eco: clock buffer %s from %s to %s for setup, setup %.2f ps, hold %.2f ps" \
+          $name $master $stepped [expr {[lindex $now 0] * 1e12}] [expr {[lindex $now 2] * 1e12}]]
+      } else {
+        replace_cell $cell $master
+      }
+    }
+  }
+  if {!$gained} break
+}
+puts [format "eco: %d clock buffers swapped for setup, setup %.1f ps, hold %.1f ps" $setup_clock_swaps \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
 # Swap the drivers of nets over the slew or capacitance limit
 # The SLVT flavour drives harder on the same footprint.
 proc electrical_violators {} {
