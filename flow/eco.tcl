@@ -358,11 +358,12 @@ for {set round 1} {$round <= 6} {incr round} {
   foreach path [find_timing_paths -path_delay max -slack_max $setup_clock_target -group_path_count 200 \
       -endpoint_path_count 1 -sort_by_slack] {
     set endpoint [get_property $path endpoint]
-    set start [get_cells -quiet -of_objects [get_property $path startpoint]]
-    set end [get_cells -quiet -of_objects $endpoint]
-    if {$start ne "" && $end ne ""} {
-      lappend pairs [list $start $end $endpoint]
+    set startpoint [get_property $path startpoint]
+    # A top-level port's pin has no instance part in its name
+    if {[string first / [get_full_name $startpoint]] < 0 || [string first / [get_full_name $endpoint]] < 0} {
+      continue
     }
+    lappend pairs [list [get_cells -of_objects $startpoint] [get_cells -of_objects $endpoint] $endpoint]
   }
   if {![llength $pairs]} break
   set tried [dict create]
