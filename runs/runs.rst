@@ -127,3 +127,19 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0
      - 0 by the router (run r12's route)
      - 26,119 um2 with macros (58.6% utilization), 61,575 cells
+   * - r14
+     - one ``make signoff`` from a clean clone of commit 3d51391 in 3 h 39 min (hold margins for the scan inputs and SRAM inputs at the tree stage, eco setup swaps to 5 ps): SIGNOFF FAIL, 27 passed, slack failed on one setup endpoint; hold passes everywhere
+     - -0.3 at sign-off (func/SS, ``u_ctx_b0_lo`` wd_in[76], 1 endpoint)
+     - -0.3 at sign-off
+     - +1.1 at sign-off (FF), +3.6 at SS
+     - 0
+     - 0 by the router after nine iterations (27,347 after the first), 137 min at 11 threads, 34.6 GB
+     - 26,329 um2 with macros (58.6% utilization), 61,820 cells
+   * - r14e
+     - ``make signoff`` at commit 3a934f0 on run r14's routed stages (eco stage with setup clock buffer swaps, fill, GDS, sign-off and own checks in 1 h 2 min): **SIGNOFF PASS**, 28 passed; own checks pass; views built and read back
+     - +4.6 at sign-off (func/SS, ``hit_data[7]`` port path)
+     - 0 at sign-off
+     - +1.1 at sign-off (FF), +3.6 at SS, +4.6 at TT
+     - 0
+     - 0 by the router (run r14's route)
+     - 26,329 um2 with macros (58.6% utilization), 61,820 cells
