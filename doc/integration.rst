@@ -3,7 +3,7 @@ Straubing-DRE integration notes
 
 Straubing-DRE is the rule dependency resolver of one match-engine cluster, and the processor places four copies of it. Each copy is a flat asap7 block with its own core clock domain, its own test access port and its own power bumps. It takes hits from the match engines adjacent on its west edge and sends events to the flow-action block farther east. The ports and their behaviour are specified in *Straubing-DRE interface*, and the structure, floorplan and grid in *Straubing-DRE plan*. These notes give what you need to place, connect, time and test the block.
 
-The views described here are those of run r10, the routed database after the eco stage, built from the RTL at the head of the repository (commit 2d3b47e, see *Straubing-DRE runs*). The block is not signed off (see `Open items`_). Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
+The views that ``make views`` writes were built and read back for run r14e, the signed-off database after the eco stage, from the RTL at the head of the repository (commit 2d3b47e, see *Straubing-DRE runs*). The figures quoted below come from run r10's views unless a run is named (see `Open items`_). Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
 
 Views
 -----
@@ -366,5 +366,6 @@ Open items
 * The SRAM is the kit's ``fakeram_256x128``, which has a typical Liberty only and no layout. Every SRAM timing and power figure is an estimate, and the GDS holds empty SRAM cells.
 * The timing models cover ``func`` only.
 
-* No run is signed off. The views here are run r10's. The latest database, run r13 (run r12's routed design through the eco stage with clock buffer swaps), passes setup in every mode and corner (+0.3 ps at SS in ``func``), the clock pin slew (49.0 ps at TT) and every slew limit. Hold misses by 14.4 ps at SS, 10.6 ps at TT and 9.7 ps at FF on the path from ``scan_in[0]`` to the first register of its chain, with the port's minimum input delay of 0 ps counted from the block's mean clock arrival, and by 1.0 ps at FF on one SRAM address pin. Until this closes, drive ``scan_in[0]`` with at least 15 ps of hold margin at the port. *Straubing-DRE runs*, runs r12 and r13, give the sign-off figures, with 61.46 mW at TT on the peak workload and a static drop of 1.12% on VDD and 1.34% on VSS (estimates). Run r13's views were not built.
+* Run r14e is signed off at the level ``dre`` (SIGNOFF PASS, 28 checks), with setup +4.6 ps at SS and hold +1.1 ps at FF, 61.52 mW at TT on the peak workload and a static drop of 1.113% on VDD and 1.380% on VSS (estimates); *Straubing-DRE runs* gives the figures. Its routed stages come from run r14, a run from an empty build folder that missed one setup path by 0.3 ps; a whole run from an empty build folder at run r14e's commit has not been made yet, and release 1.0 waits for it. ``make views`` built and read back run r14e's views; the arcs, pins and figures quoted in this document from run r10 are that run's, and this document has not been brought to run r14e's views line by line.
+* The hit port's setup paths keep only 4.6 ps at SS in run r14e: a later run may miss there first.
 * A hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound (*Straubing-DRE interface*).

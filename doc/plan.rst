@@ -658,6 +658,8 @@ Most of the swaps are leaf and branch buffers of the context entries' gated cloc
 
 Slew misses that appear with the routed wires need new cells, so slew is repaired at global route with a 30% margin, against 20% at placement and after the tree. In run r11 a net of 28 loads read 255.7 ps at global route, just under the 20% margin's 256 ps, and 334 ps once routed; the 30% margin took 315 buffers on 169 nets of run r11's tree.
 
+Setup paths between registers or SRAMs that stay under 5 ps after the threshold swaps, with every data cell at SLVT or held for hold, are then given time by the clock in the same way: the capturing branch's buffers go one flavour slower and the launching branch's one flavour faster, one buffer at a time. A swap stays only if the endpoint gains, setup and its total negative slack get no worse, the worst hold slack stays at its value or at 1 ps if that is lower, no further hold path falls under 1 ps, and the clock pin slew rule above holds. Port paths are left out, because the stage's session, with both corners, counts the hit port from another clock reference than sign-off: on run r14's database it read -17.3 ps on ``hit_data[7]`` into ``u_config.hash_bucket[4]``, which sign-off passed (+4.6 ps in run r14e). On that database, five swaps (the clock of ``u_ctx_b0_lo`` one flavour slower, the leaf of ``u_context.drain_select[10]`` faster, and three more) took sign-off's one miss, -0.3 ps at SS into ``u_ctx_b0_lo`` ``wd_in[76]``, to a pass, and the whole sign-off passed (run r14e).
+
 A hold stage that adds cells can be run after it (``make hold``), but it is not part of the flow yet. It repairs the remaining slew with a 5% margin and hold at SS, TT and FF with a 5 ps margin, on the eco stage's extraction, with the new nets estimated from placement. The new cells are legalized around the locked ones, and the changed nets lose their wires. The detailed router then routes those nets, with the guides of every kept net taken off. On run r11 the repair took hold at FF from -19.7 to +5.0 ps and the slew misses from 7 to 0 with 385 new cells on 721 nets, but the router twice ripped up a kept net whose pin it then found without an access point (DRT-1231), and after the second start it stayed at about 930 violations from its third iteration on. The stage is left out until its route converges, so the final database is the eco stage's.
 
 RTL freeze

@@ -2,27 +2,28 @@
 
 Straubing-DRE is the rule dependency resolver of an application-identification processor, one of four in the chip, one per match-engine cluster. It takes one hit per cycle on a 64-bit valid/ready stream, records the hit in a 256-bit Bloom context of its flow (1,024 flows in eight SRAMs), reads the hit's candidate bucket from four more SRAMs, checks each candidate rule against the flow's history and sends the rules that fire on a 64-bit event stream. Configuration packets travel in-band on the hit stream. The block is a flat ASAP7 design at 1.1 GHz with about 50,000 standard cells and 12 `fakeram_256x128` macros, with full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r13 before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge](runs/img/r13_eco.png)
+![Routed layout of run r14e before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge](runs/img/r14e_eco.png)
 
-The block is **not signed off**. Run r12 was one `make signoff` from a clean clone of commit e999cd4: the head RTL (commit 2d3b47e) on the fixed 2:1 outline through placement, the clock trees, global and detailed routing (no router violations), the eco stage of threshold swaps, fill, GDS and the whole sign-off run, in 4 h 32 min. Run r13 is r12's routed database through the later eco stage (commit 07d3b9a), which also swaps clock buffers for hold, and the whole sign-off run with the pending rows brought up to date (commit 07d6dd7); it is not a clean-checkout run. r13's sign-off gave SIGNOFF OPEN with 27 checks passed: setup in every mode and corner (+0.3 ps at SS), clock pin slew (49.0 ps at TT), every slew and capacitance limit, drc, routing, lvs, equiv, gatesim on both netlists, crossings, ir, power and the outline goal. Open in `signoff/pending`: hold, -14.4 ps at SS, -10.6 ps at TT and -9.7 ps at FF on the port path from `scan_in[0]` to the first register of its chain, which the flow's own timing does not see, and -1.0 ps at FF on one SRAM address pin. r12's own verdict was SIGNOFF FAIL, only because the pending rows for clocks and electrical that it carried covered nothing any more. Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+The block is **signed off at the level `dre`** by run r14e: `make signoff SIGNOFF_FLAGS=--record` at commit 3a934f0 gave **SIGNOFF PASS dre: 28 passed**, and the project's own checks passed on its final database. Run r14e is not a run from an empty build folder. Run r14, one `make signoff` from a clean clone of commit 3d51391 in 3 h 39 min, took the head RTL (commit 2d3b47e) through placement, the clock trees, global and detailed routing (no router violations), the eco stage, fill, GDS and the whole sign-off run, and gave SIGNOFF FAIL on one item: setup -0.3 ps at SS in `func` on one SRAM write-data pin, whose data cells were all SLVT already. Hold passed in every mode and corner. Commit 3a934f0 adds clock buffer swaps for setup to the eco stage and changes no input of the earlier stages, so `make signoff` in a copy of run r14's build folder reran only the eco stage, fill, GDS, sign-off and the own checks, in 1 h 2 min. One `make signoff` from an empty build folder at that commit has not been run yet, and release 1.0 waits for it. The one item of `signoff/pending` is the project's own: a hit that cuts a configuration packet short transfers its last event word at edge 11 (`latency_cut_packet`). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +0.3 ps in func, +5.1 ps in mbist; +127.8 ps at TT, +182.7 ps at FF | r13 sign-off, 2d3b47e RTL |
-| Hold at FF | WNS >= 0 | -9.7 ps, 2 endpoints (-10.6 ps at TT, -14.4 ps at SS, one port path from `scan_in[0]`); open | r13 sign-off |
-| Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r13 sign-off and head RTL |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +4.6 ps in func and mbist (port path `hit_data[7]` into `u_config.hash_bucket[4]`); +117.1 ps at TT, +177.1 ps at FF | r14e sign-off, 3a934f0 (RTL 2d3b47e) |
+| Hold at FF | WNS >= 0 | +1.1 ps (+4.6 ps at TT, +3.6 ps at SS), every mode | r14e sign-off |
+| Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r14e sign-off and head RTL |
 | Hit-to-event latency | 10 cycles at most | 7 in the workload, transfer to transfer; 7 to 10 when a bucket and its chained bucket all fire; 11 for a four-word hit that cuts a configuration packet short (open, `latency_cut_packet`) | `+test=workload`, `+test=chain`, `+test=config`, head RTL |
-| SLVT share | 35% of instances at most | 4.49% of the final database's standard cells (scripts/vt_share.tcl) | r13 final |
-| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.12% on VDD, 1.337% on VSS at the workload's power (1.40% and 1.67% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r13 sign-off |
-| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.46 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r13 sign-off |
+| SLVT share | 35% of instances at most | 5.54% of the final database's standard cells (scripts/vt_share.tcl) | r14e final |
+| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.113% on VDD, 1.380% on VSS at the workload's power (1.39% and 1.73% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r14e sign-off |
+| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.52 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r14e sign-off |
+| Clock pin slew at TT | 60 ps | 48.2 ps, no pin over; port skew 42.5 ps at SS against 45.45 ps | r14e sign-off |
 | Utilization at the floorplan | 54% | 53.91% | r10 |
-| Outline | 2:1, long east-west; die 48,600 to 48,900 um2 | die 312.660 x 156.330 um (48,878 um2), core 304.020 x 147.690 um | r13 sign-off goals |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, r13 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | sign-off coverage, r13 sign-off |
+| Outline | 2:1, long east-west; die 48,600 to 48,900 um2 | die 312.660 x 156.330 um (48,878 um2), core 304.020 x 147.690 um | r14e sign-off goals |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, r14e sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | sign-off coverage, r14e sign-off |
 
 Open items stand in `signoff/pending` with their figures. The memory BIST test reads MBIST_STATUS long after a core reset has aborted a run, which catches the mutant that held `u_mbist.run_active_q` at 1 in its reset branch.
 
-One `make signoff` from a clean checkout took 4 h 32 min of wall clock in run r12, at 8 threads and 11 for detailed routing, which alone took 187 minutes and 33.8 GB; two routing sessions do not fit on a 48 GB machine at once. Stage times and peaks are in runs/r12_release.rst.
+One `make signoff` from a clean checkout took 3 h 39 min of wall clock in run r14, at 8 threads and 11 for detailed routing, which alone took 137 minutes and 34.6 GB; two routing sessions do not fit on a 48 GB machine at once. The eco stage of commit 3a934f0 takes 1,085 s against run r14's 873 s. Stage times and peaks are in runs/r14_release.rst.
 
 ## Using the repository
 
@@ -34,12 +35,12 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 | `make place` | Synthesis, floorplan, power grid, scan insertion and placement into `build/dre/` |
 | `make ci` | What CI runs after `make test`: sign-off of the sources and mutants, the flow through placement, the early sign-off and the floorplan check |
 | `make route` | The clock trees, global routing and detailed routing; `DRT_END_ITER=N` stops the router after N iterations for a first look at a dirty layout |
-| `make eco` | Threshold swaps on the route stage's parasitics: the drivers of clock nets with slow clock pins and the cells of failing setup paths at SS to SLVT, the cells of short hold paths at FF one flavour slower, clock buffers on the branches of the hold misses left, and the drivers of slew and capacitance misses to SLVT. These swaps keep every routed wire, and the stage fails if one moved a pin |
+| `make eco` | Threshold swaps on the route stage's parasitics: the drivers of clock nets with slow clock pins and the cells of failing setup paths at SS to SLVT, the cells of short hold paths at FF one flavour slower, clock buffers on the branches of the hold misses left and of register and SRAM setup paths under 5 ps, and the drivers of slew and capacitance misses to SLVT. These swaps keep every routed wire, and the stage fails if one moved a pin |
 | `make hold` | A trial stage outside the flow: repairs the remaining slew misses and hold at SS, TT and FF on the eco stage's parasitics, legalizes the new cells and routes only the changed nets again. Its route did not converge on run r11, so `make signoff` does not run it |
 | `make signoff` | The whole flow to GDS, the whole sign-off run and the project's own checks |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script; `make views-selftest` then shows that each read-back refuses a damaged view |
 
-The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r13's final database, `make signoff SIGNOFF_FLAGS=--record`), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
+The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r14e's final database, `make signoff SIGNOFF_FLAGS=--record`), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
 
 ## Documents
 
