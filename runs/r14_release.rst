@@ -256,9 +256,11 @@ The static drop maps of run r14e, drawn by scripts/ir_map.py from sign-off's per
 
 The worst paths of run r14e by mode, corner and check are in the timing excerpt of run r14e.
 
+``signoff run signoff/dre.toml --release`` on the same database (its own output folder, 28 min) gave **SIGNOFF PASS dre: 29 passed**; not applicable: frozen, antenna, rebuilt, levels, faults. Its record check compared 19 figures with ``runs/signoff.csv`` and passed.
+
 What is next
 ------------
 
 * One ``make signoff`` from an empty build folder at the head, to show the whole flow giving SIGNOFF PASS in one go (about 4 h 40 min: run r14's 3 h 39 min with the longer eco stage). Run r14e reached it from run r14's routed stages, which the head's stage stamps keep.
-* Then ``signoff run signoff/dre.toml --release`` on that run, and release 1.0.
+* Then ``signoff run signoff/dre.toml --release`` on that run (it passed on run r14e), and release 1.0.
 * The hit port paths hold only +4.6 ps at SS; the flow's sessions read them about 30 ps worse than sign-off, so neither the tree stage's setup repair nor the eco stage aims at sign-off's figure there.

@@ -4,7 +4,7 @@ Straubing-DRE is the rule dependency resolver of an application-identification p
 
 ![Routed layout of run r14e before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge](runs/img/r14e_eco.png)
 
-The block is **signed off at the level `dre`** by run r14e: `make signoff SIGNOFF_FLAGS=--record` at commit 3a934f0 gave **SIGNOFF PASS dre: 28 passed**, and the project's own checks passed on its final database. Run r14e is not a run from an empty build folder. Run r14, one `make signoff` from a clean clone of commit 3d51391 in 3 h 39 min, took the head RTL (commit 2d3b47e) through placement, the clock trees, global and detailed routing (no router violations), the eco stage, fill, GDS and the whole sign-off run, and gave SIGNOFF FAIL on one item: setup -0.3 ps at SS in `func` on one SRAM write-data pin, whose data cells were all SLVT already. Hold passed in every mode and corner. Commit 3a934f0 adds clock buffer swaps for setup to the eco stage and changes no input of the earlier stages, so `make signoff` in a copy of run r14's build folder reran only the eco stage, fill, GDS, sign-off and the own checks, in 1 h 2 min. One `make signoff` from an empty build folder at that commit has not been run yet, and release 1.0 waits for it. The one item of `signoff/pending` is the project's own: a hit that cuts a configuration packet short transfers its last event word at edge 11 (`latency_cut_packet`). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+The block is **signed off at the level `dre`** by run r14e: `make signoff SIGNOFF_FLAGS=--record` at commit 3a934f0 gave **SIGNOFF PASS dre: 28 passed**, and the project's own checks passed on its final database. Run r14e is not a run from an empty build folder. Run r14, one `make signoff` from a clean clone of commit 3d51391 in 3 h 39 min, took the head RTL (commit 2d3b47e) through placement, the clock trees, global and detailed routing (no router violations), the eco stage, fill, GDS and the whole sign-off run, and gave SIGNOFF FAIL on one item: setup -0.3 ps at SS in `func` on one SRAM write-data pin, whose data cells were all SLVT already. Hold passed in every mode and corner. Commit 3a934f0 adds clock buffer swaps for setup to the eco stage and changes no input of the earlier stages, so `make signoff` in a copy of run r14's build folder reran only the eco stage, fill, GDS, sign-off and the own checks, in 1 h 2 min. `signoff run signoff/dre.toml --release` on run r14e's database also gave SIGNOFF PASS (29 passed). One `make signoff` from an empty build folder at that commit has not been run yet, and release 1.0 waits for it. The one item of `signoff/pending` is the project's own: a hit that cuts a configuration packet short transfers its last event word at edge 11 (`latency_cut_packet`). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
