@@ -3,7 +3,7 @@ Straubing-DRE integration notes
 
 Straubing-DRE is the rule dependency resolver of one match-engine cluster, and the processor places four copies of it. Each copy is a flat asap7 block with its own core clock domain, its own test access port and its own power bumps. It takes hits from the match engines adjacent on its west edge and sends events to the flow-action block farther east. The ports and their behaviour are specified in *Straubing-DRE interface*, and the structure, floorplan and grid in *Straubing-DRE plan*. These notes give what you need to place, connect, time and test the block.
 
-The views that ``make views`` writes were built and read back for run r14e, the signed-off database after the eco stage, from the RTL at the head of the repository (commit 2d3b47e, see *Straubing-DRE runs*). The figures quoted below come from run r10's views unless a run is named (see `Open items`_). Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
+The figures below come from the views of run r14e, the database that was signed off at the level ``dre`` after the eco stage, built from the RTL of commit 2d3b47e (see *Straubing-DRE runs*). Release 1.0 is expected to give the same figures (see `Open items`_). Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
 
 Views
 -----
@@ -12,9 +12,9 @@ Views
 
 ::
 
-   make views DRE_BUILD=DIR -o DIR/6_final.gds RUN_NAME=r10
+   make views DRE_BUILD=DIR -o DIR/6_final.gds RUN_NAME=r14e
 
-The views take about six minutes with two sessions of one thread at a time (``FLOW_THREADS=2``), most of it in reading the parasitics of the routed block.
+Every view session uses one thread, and ``FLOW_THREADS`` sets how many run at once. The views of run r14e took about four minutes, most of it in reading the parasitics of the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +22,10 @@ The views take about six minutes with two sessions of one thread at a time (``FL
 
    * - View
      - Contents
-     - Size, run r10
+     - Size, run r14e
    * - ``dre.gds``
      - Layout of the block. The SRAM cells are empty, because the kit's ``fakeram_256x128`` has an abstract only
-     - 110 MB
+     - 111 MB
    * - ``dre.lef``
      - Abstract of macro ``dre``: signal pins, supply pads and obstructions (see `Outline and keep-outs`_)
      - 41 kB
@@ -37,10 +37,10 @@ The views take about six minutes with two sessions of one thread at a time (``FL
      - 14 MB
    * - ``dre.spef``
      - Parasitics of the routed block. The kit has one set of extraction rules, so one file serves every corner
-     - 145 MB
+     - 144 MB
    * - ``dre_func.sdc``, ``dre_shift.sdc``, ``dre_mbist.sdc``
      - Constraints of each mode, every value resolved (see `Constraints`_)
-     - 75 to 78 kB each
+     - 75 to 80 kB each
    * - ``dre_bumps.txt``
      - Bump map: bump, net and pad centre in um
      - 1 kB
@@ -62,14 +62,14 @@ Each view is read back by script, and ``make views`` fails on any error:
 Outline and keep-outs
 ---------------------
 
-The outline of run r10, from the floorplan report of the views:
+The outline of run r14e, from the floorplan report of the views:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run r10
+     - Run r14e
    * - Die
      - 312.660 x 156.330 um
    * - Core
@@ -97,23 +97,23 @@ Every signal pin is 0.24 um deep and 0.024 um wide. The budgets below are the de
    * - Ports
      - Edge
      - Layer
-     - Position, run r10
+     - Position, run r14e
      - Budget outside the block
    * - ``hit_data[63:0]``, ``hit_ready``, ``hit_valid``, ``rst_n``, ``clk``
      - West
      - M4
      - 68 pins from y = 6.288 to 60.960 um, 0.816 um apart, in this order from the south
-     - ``hit_valid`` and ``hit_data``: input, 365 ps after the clock. ``hit_ready``: output, 410 ps before the next clock
+     - ``hit_valid`` and ``hit_data`` arrive 365 ps after the clock. ``hit_ready`` must be valid at the pin 410 ps before the next clock
    * - ``evt_data[63:0]``, ``evt_ready``, ``evt_valid``
      - East
      - M4
      - 66 pins from y = 5.568 to 61.728 um, 0.864 um apart, in this order from the south
-     - ``evt_valid`` and ``evt_data``: output, 455 ps before the next clock. ``evt_ready``: input, 410 ps after the clock
+     - ``evt_valid`` and ``evt_data`` must be valid at the pins 455 ps before the next clock. ``evt_ready`` arrives 410 ps after the clock
    * - ``scan_in[15:0]`` (bit 15 first), ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``scan_en``, ``test_mode``, ``scan_out[15:0]`` (bit 0 first)
      - South
      - M5
      - 40 pins from x = 116.064 to 196.560 um, 2.064 um apart, in this order from the west
-     - ``tms`` and ``tdi``: input, 8 ns after the rising edge of ``tck``. ``tdo`` and ``tdo_en``: output, 8 ns before the rising edge, launched on the falling edge. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``: 20% of the ``clk`` period each way
+     - ``tms`` and ``tdi`` arrive 8 ns after the rising edge of ``tck``. ``tdo`` and ``tdo_en`` are launched on the falling edge and must be valid 8 ns before the rising edge. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` take 20% of the ``clk`` period outside the block
 
 ``rst_n`` and ``trst_n`` are asynchronous and have no budget outside the block. Inside it, ``rst_n`` is bounded to 1,818 ps from the port (two ``clk`` periods) and ``trst_n`` to 10 ns (half a ``tck`` period).
 
@@ -133,24 +133,24 @@ The ``clk`` tree inside the block is built from BUFx12 and routed on M4 to M7. I
    :widths: 25 40 35
 
    * - Corner
-     - Insertion delay, run r10
+     - Insertion delay, run r14e
      - Source
    * - SS, 0.63 V, 100 C
-     - 329.9 to 408.2 ps
+     - 326.8 to 428.6 ps
      - ``dre_slow.lib``
    * - TT, 0.70 V, 25 C
-     - 255.5 to 318.7 ps
+     - 251.7 to 322.7 ps
      - ``dre_typical.lib``
    * - FF, 0.77 V, 0 C
-     - 212.8 to 268.9 ps
+     - 210.6 to 271.9 ps
      - ``dre_fast.lib``
 
-Balance your tree so that the neighbours' registers are clocked at the block's mean arrival, because that is what the port budgets count from. The mean arrival and skew measured by sign-off are given in *Straubing-DRE runs*, run r10. The timing of the SRAM clock pins rests on the typical-only SRAM model, so it is an estimate.
+Balance your tree so that the neighbours' registers are clocked at the block's mean arrival, because that is what the port budgets count from. Sign-off of run r14e measured a mean register clock arrival of 383.5 ps at SS and a port skew of 42.5 ps at SS (*Straubing-DRE runs*, run r14e). The timing of the SRAM clock pins rests on the typical-only SRAM model, so it is an estimate.
 
 Timing models
 -------------
 
-Each model is written in an OpenROAD session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output. The models are written in ``func`` from the resolved functional constraints less ``set_driving_cell``, so that the driver of the ``clk`` port is not counted into every arc. Every arc is referred to the ``clk`` or ``tck`` pin and so contains the insertion delay. A few arcs of run r10, each the larger of its rising and falling values:
+Each model is written in an OpenROAD session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output. The models are written in ``func`` from the resolved functional constraints less ``set_driving_cell``, so that the driver of the ``clk`` port is not counted into every arc. Every arc is referred to the ``clk`` or ``tck`` pin and so contains the insertion delay. A few arcs of run r14e, each the larger of its rising and falling values:
 
 .. list-table::
    :header-rows: 1
@@ -161,28 +161,28 @@ Each model is written in an OpenROAD session of its own with only its corner loa
      - TT
      - FF
    * - ``clk`` to ``evt_data[0]``, 5.76 fF
-     - 492.7 ps
-     - 369.5 ps
-     - 298.5 ps
+     - 497.2 ps
+     - 372.2 ps
+     - 300.7 ps
    * - ``clk`` to ``evt_valid``, 5.76 fF
-     - 599.2 ps
-     - 462.6 ps
-     - 385.3 ps
+     - 609.5 ps
+     - 469.3 ps
+     - 389.9 ps
    * - ``hit_data[0]`` setup, hold
-     - 45.6, 255.1 ps
-     - 31.5, 207.5 ps
-     - 23.4, 181.1 ps
+     - 18.3, 256.5 ps
+     - 8.2, 208.6 ps
+     - -0.2, 182.5 ps
    * - ``evt_ready`` setup, hold
-     - 8.1, 270.6 ps
-     - -22.6, 215.5 ps
-     - -34.0, 184.3 ps
+     - 15.3, 263.9 ps
+     - -18.4, 211.5 ps
+     - -33.7, 181.8 ps
 
 ``scan_en`` and ``test_mode`` are held low in ``func`` and have no arcs. For scan shift and memory BIST, time the block from its netlist, its parasitics and the mode's constraints. The models' VDD and VSS are supply pins on the corner's nominal voltage.
 
 Constraints
 -----------
 
-Each mode's file stands alone. It is written by OpenROAD's timer from the block's own constraints after the built tree and the extracted parasitics are read at SS and FF, so every value and every object is resolved, and it needs no other file, variable or command. The input and output delays are given with ``-reference_pin`` on the clock pin of the register nearest the mean clock arrival, which in ``func`` and ``mbist`` is ``u_mbist.g_ram[1].bus_addr_q[4]$_DFF_P_/CLK`` and in ``shift`` ``u_verify.merge_word[25]$_DFF_P_/CLK``, and for ``tck`` ``u_tap.status_shift_q[8]$_DFFE_PN0P_/CLK``. These are names of the routed netlist and change with every run.
+Each mode's file stands alone. It is written by OpenROAD's timer from the block's own constraints after the built tree and the extracted parasitics are read at SS and FF, so every value and every object is resolved, and it needs no other file, variable or command. The input and output delays are given with ``-reference_pin`` on the clock pin of the register nearest the mean clock arrival, which in run r14e is ``u_context.gen_entry[2].context_q[53]$_DFF_P_/CLK`` in ``func`` and ``mbist``, ``u_mbist.g_ram[6].bus_we_q$_DFF_P_/CLK`` in ``shift``, and ``u_tap.idcode_shift_q[1]$_DFFE_PN0P_/CLK`` for ``tck``. These are names of the routed netlist and change with every run.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ The written files keep no comments, so the reason for each exception is found in
 Bumps and supply
 ----------------
 
-The supply enters only at VDD and VSS bumps, and the block has no supply pins other than its pads on M9. The pads sit on a 50 um staggered array: rows 50 um apart, each row offset by 25 um from the next, and VDD and VSS alternating along each row. Every pad must have a bump of its own net above it, and the block must not be fed through a ring or through straps from outside. The bumps of run r10, named by row from the south and column from the west, with pad centres in um from the block's lower left corner:
+The supply enters only at VDD and VSS bumps, and the block has no supply pins other than its pads on M9. The pads sit on a 50 um staggered array, with rows 50 um apart, each row offset by 25 um from the next, and VDD and VSS alternating along each row. Every pad must have a bump of its own net above it, and the block must not be fed through a ring or through straps from outside. The bumps of run r14e, named by row from the south and column from the west, with pad centres in um from the block's lower left corner:
 
 .. list-table::
    :header-rows: 1
@@ -289,9 +289,9 @@ The supply enters only at VDD and VSS bumps, and the block has no supply pins ot
      - 268.830
      - 128.165
 
-In run r10 each pad is drawn on M9 as four fingers of 1.6 um, 4 um apart, which span 13.6 x 16 um around the pad centre, because the rules allow M9 no wider than 2 um. The array is centred on the core.
+In run r14e each pad is drawn on M9 as four fingers of 1.6 um, 4 um apart, which span 13.6 x 16 um around the pad centre, because the rules allow M9 no wider than 2 um. The array is centred on the core.
 
-The block's static drop limit is 3% per net at 1.25 times its peak workload's power, which is 2.4% at that power. It counts the drop from the block's own bumps to its cells. The drops of the package and of anything between the supply and the bumps come on top of it, so the chip's budget must hold the block's share and those drops together. Sign-off figures of run r10 are given in *Straubing-DRE runs*, run r10.
+The block's static drop limit is 3% per net at 1.25 times its peak workload's power, which is 2.4% at that power. It counts the drop from the block's own bumps to its cells. The drops of the package and of anything between the supply and the bumps come on top of it, so the chip's budget must hold the block's share and those drops together. In run r14e sign-off measured 1.113% on VDD and 1.380% on VSS at the workload's power, which is 1.39% and 1.73% at 1.25 times that power (estimates, *Straubing-DRE runs*, run r14e).
 
 Resets
 ------
@@ -320,7 +320,7 @@ Test access
 Scan
 ~~~~
 
-Every core register is on one of 16 scan chains, balanced to within one flip-flop. In run r10 the chains hold 9,579 flip-flops, 598 or 599 each. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan flip-flop has only an inverted output, so some chains invert, and ``dre_scan_chains.txt`` gives the polarity of each flip-flop. The reset synchronizers and the TAP's registers are not on the chains. With ``test_mode`` high the core reset bypasses its synchronizer, so your patterns control ``rst_n`` directly. In functional use, hold ``scan_en`` and ``test_mode`` low.
+Every core register is on one of 16 scan chains, balanced to within one flip-flop. In run r14e the chains hold 9,579 flip-flops, 598 or 599 each. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan flip-flop has only an inverted output, so some chains invert, and ``dre_scan_chains.txt`` gives the polarity of each flip-flop. The reset synchronizers and the TAP's registers are not on the chains. With ``test_mode`` high the core reset bypasses its synchronizer, so your patterns control ``rst_n`` directly. In functional use, hold ``scan_en`` and ``test_mode`` low.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -366,6 +366,7 @@ Open items
 * The SRAM is the kit's ``fakeram_256x128``, which has a typical Liberty only and no layout. Every SRAM timing and power figure is an estimate, and the GDS holds empty SRAM cells.
 * The timing models cover ``func`` only.
 
-* Run r14e is signed off at the level ``dre`` (SIGNOFF PASS, 28 checks), with setup +4.6 ps at SS and hold +1.1 ps at FF, 61.52 mW at TT on the peak workload and a static drop of 1.113% on VDD and 1.380% on VSS (estimates); *Straubing-DRE runs* gives the figures. Its routed stages come from run r14, a run from an empty build folder that missed one setup path by 0.3 ps; a whole run from an empty build folder at run r14e's commit has not been made yet, and release 1.0 waits for it. ``make views`` built and read back run r14e's views; the arcs, pins and figures quoted in this document from run r10 are that run's, and this document has not been brought to run r14e's views line by line.
-* The hit port's setup paths keep only 4.6 ps at SS in run r14e: a later run may miss there first.
-* A hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound (*Straubing-DRE interface*).
+* Run r14e is signed off at the level ``dre`` (SIGNOFF PASS, 28 checks, and 29 with the release checks), with setup +4.6 ps at SS, hold +1.1 ps at FF and 61.52 mW at TT on the peak workload (estimate). Its routed stages were kept from run r14, so it is not a run from an empty build folder.
+* Release 1.0 is to be one run from an empty build folder of commit 107c278, whose flow and sources are those of run r14e. Its figures replace those above when it is recorded.
+* The hit port's setup paths keep only 4.6 ps at SS in run r14e. They are the most likely place for a later run to miss.
+* A hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound (*Straubing-DRE interface*, section Throughput and latency).

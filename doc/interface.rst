@@ -133,7 +133,7 @@ Hit word:
      - 0
    * - 61
      - start
-     - Flow start: clear the flow's context before applying the hit
+     - Flow start, which clears the flow's context before the hit is applied
    * - 60:58
      - field
      - Field code, 0 to 5
@@ -391,7 +391,7 @@ The block accepts one word per cycle, with these exceptions:
 - a hit whose bucket chains costs one more cycle;
 - a cut-short packet costs one cycle for its error event;
 - a word of any type is held while the event queue is nearly full, by the rule in `Admission`_, so back-pressure on the event stream reaches ``hit_ready`` through the two-entry input buffer;
-- a word of any type is held while the write-back buffer could be full, which random flows cause about once in 10^6 hits (a cycle model of the buffer gave 0.9 held cycles per 10^6 hits over 4 x 10^8 cycles, and 2 of 160 workload seeds measured 99.97% and 99.98%).
+- a word of any type is held while the write-back buffer could be full, which random flows cause about once in 10^6 hits (a cycle model of the buffer gave 0.9 held cycles per 10^6 hits over 4 x 10^8 cycles, and 2 of 160 workload seeds measure 99.98% and 99.99%).
 
 A seed write costs no cycle. No word is lost or reordered by these holds.
 

@@ -145,7 +145,7 @@ Each merge result is written into the write-back buffer one edge after MERGE, in
 Write-back buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A hit reserves one buffer entry at admission. A bank that is read at every ISSUE edge cannot be written, so during a run of hits on one bank each hit of the run holds its own entry. With 16 entries, two are left for the other banks' dirty entries, which drain at one write a bank in every cycle. Admission therefore stops only after about 14 hits in a row on one bank. Runs of 14 in a row alone have a probability of (1/4)^13, about 1.5 x 10^-8 a hit. A burst that gives one bank most of the hits (for example 17 of 24) also fills the buffer. A cycle model of the buffer with uniform random slots gave about one held cycle per 10^6 hits, so the workload run measures 100% on most seeds and 99.97% on a few (see *Straubing-DRE interface*, Throughput and latency). An 8-entry buffer, by comparison, stops after about six in a row, which random traffic gives about once in 1,000 hits.
+A hit reserves one buffer entry at admission. A bank that is read at every ISSUE edge cannot be written, so during a run of hits on one bank each hit of the run holds its own entry. With 16 entries, two are left for the other banks' dirty entries, which drain at one write a bank in every cycle. Admission therefore stops only after about 14 hits in a row on one bank. Runs of 14 in a row alone have a probability of (1/4)^13, about 1.5 x 10^-8 a hit. A burst that gives one bank most of the hits (for example 17 of 24) also fills the buffer. A cycle model of the buffer with uniform random slots gave about one held cycle per 10^6 hits, so the workload run measures 100% on most seeds and 99.98% or 99.99% on a few (see *Straubing-DRE interface*, Throughput and latency). An 8-entry buffer, by comparison, stops after about six in a row, which random traffic gives about once in 1,000 hits.
 
 Chain read
 ~~~~~~~~~~
@@ -250,7 +250,7 @@ The tree is built in three steps.
         - 85.5 ps
         - 66.2 ps
 
-   Clusters of 12 add a level of the tree in places, which widens the spread, so 16 within 40 um are used. The builder closes a few free leaves with sinks from both ends of the block: on run r11's placement two leaves spanned about 115 um, and the four context read registers at the far end of one of them routed at 62.3 ps at TT. A register more than 50 um from the median of its leaf's registers is therefore moved to the nearest other leaf of the same tree that drives fewer than 20 sinks (15 registers on run r11's placement).
+   Clusters of 12 add a level of the tree in places, which widens the spread, so 16 within 40 um are used. The builder closes a few free leaves with sinks from both ends of the block. On run r11's placement two leaves spanned about 115 um, and the four context read registers at the far end of one of them routed at 62.3 ps at TT. A register more than 50 um from the median of its leaf's registers is therefore moved to the nearest other leaf of the same tree that drives fewer than 20 sinks (15 registers on run r11's placement).
 2. The builder gives macros a tree of their own, which clocked the SRAMs about 170 ps ahead of the registers. The SRAM clock pins are therefore taken off the clock net before the tree is built and hung on the register tree after it. Each SRAM is driven through two buffers, the first on the net one level above the nearest free leaf buffer and the second in the channel beside the clock pin, which is at the north end of the macro, about 100 um from the logic.
 3. Each gated branch and each SRAM branch is then brought to the mean register arrival at SS. An SRAM that arrives late has its first buffer moved up the tree one level at a time, and a branch that arrives early gets BUFx4 delay buffers in front of its clock gate or SRAM pin, as long as each buffer brings its mean closer to the target. A delay buffer adds about 27 ps in front of a clock gate and 45 ps in front of an SRAM.
 
@@ -474,7 +474,7 @@ Sheet resistances are taken from the platform's layer resistances at each layer'
 
    dV = I x R_mesh / (2 pi) x (ln(b/a) - (1 - a^2/b^2) / 2) = I x R_mesh x 0.161
 
-so 4.9 mV needs R_mesh of at most 1.94 ohm/sq, or p / w at most 4.8. Straps of 2.0 um at 9.6 um for each net give 4.85 mV. The M9 straps of one net stop short of the other net's pads. On M9 the flow draws four 1.6 um fingers of a net under each bump column and two of the other net halfway between columns. Sign-off measured a drop of 1.08% on run r05's 16 um M9 straps, and the fingers have not yet been through a sign-off drop analysis.
+so 4.9 mV needs R_mesh of at most 1.94 ohm/sq, or p / w at most 4.8. Straps of 2.0 um at 9.6 um for each net give 4.85 mV. The M9 straps of one net stop short of the other net's pads. On M9 the flow draws four 1.6 um fingers of a net under each bump column and two of the other net halfway between columns. Sign-off measured a drop of 1.08% on run r05's 16 um M9 straps. With the fingers, sign-off of run r14e measured 1.113% on VDD and 1.380% on VSS at the workload's power (estimates).
 
 *M5 to M7.* Each strap level is fed by the level above at the crossings, and a strap of width w collecting a stripe of its pitch p between feed points L apart drops j x R x (p / w) x L^2 / 8. M7 is fed by M8 every 9.6 um, M6 by M7 every 20 um and M5 by M6 every 8 um.
 
@@ -541,7 +541,26 @@ so 4.9 mV needs R_mesh of at most 1.94 ohm/sq, or p / w at most 4.8. Straps of 2
      - 13.6 mV
      -
 
-The total is 13.6 mV, 1.95% of 0.7 V, within the 2.0% design target and 3.2 mV below the sign-off limit. M5 to M7 take 3.5 mV and the rails with their stacks 5.3 mV, matching the split. The layer share counts the straps of both nets. The rail level is given most of the budget so that M5, where the verifier routes, can be sparse. The M7 straps are placed over the macros and the logic and kept out of the channels where the pitch allows, to leave the SRAM pins their tracks. These pitches are the plan's target, derived without a layout, and the power grid script holds the figures that are built.
+The total is 13.6 mV, 1.95% of 0.7 V, within the 2.0% design target and 3.2 mV below the sign-off limit. M5 to M7 take 3.5 mV and the rails with their stacks 5.3 mV, matching the split. The layer share counts the straps of both nets. The rail level is given most of the budget so that M5, where the verifier routes, can be sparse. These pitches are the plan's target, derived without a layout. The grid that is built differs from them, as the power grid report of run r14e gives it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Layer
+     - Built
+   * - M9
+     - Four fingers of 1.6 um, 4 um apart, under each bump column, and two of the other net halfway between columns
+   * - M8
+     - 2.0 um, VDD and VSS alternating, each net every 7.2 um
+   * - M7
+     - Pairs of 0.416 um, 0.8 um apart, at the quarters of each macro, down the middle of each channel (7 um from the pins on either side) and at both core edges
+   * - M6
+     - 0.288 um, VDD and VSS alternating, each net every 5.4 um
+   * - M5
+     - Pairs of 0.216 um, 1.88 um apart, every 7.907 um, with one pair down the middle of each channel. Over each macro, 0.216 um straps every 8.36 um for each net join the SRAM's M4 rails
+
+The M7 straps over the macros stay away from the SRAM pin edges, where the pins need every vertical track.
 
 Via arrays between M6 and M7 and between M8 and M9 need a cut pitch wider than the grid generator's default to meet the rule deck's via spacing.
 
@@ -604,7 +623,7 @@ Repair after routing
 
 The routed clock and signal wires move arrival times by up to about 30 ps against the estimates before routing. In run r10, hold at FF went from +9.4 ps at global route to -23.1 ps on the routed extraction. Setup and slew are therefore repaired again on the extracted routed design.
 
-The eco stage keeps every wire. It swaps to SLVT the drivers of clock nets whose sinks see more than 62 ps of slew at SS, which leaves about 5 ps below the kit's 60 ps at TT (TT read 64.1 ps where SS read 73.2 ps in run r10). It then swaps the cells of the setup paths under 5 ps at SS, except those whose outputs have less than 15 ps of hold slack. Hold is then repaired the other way: each cell on a path with less than 3 ps of hold slack at FF goes one flavour slower (SLVT to LVT, LVT to RVT) if its outputs keep 30 ps of setup slack, and a cell whose swap costs setup is swapped back. On a scan shift path the launching register is the only cell. Last, the drivers of slew and capacitance misses go to SLVT. A swap keeps the footprint and the pins, and the stage fails if a net's pins have moved.
+The eco stage keeps every wire. It swaps to SLVT the drivers of clock nets whose sinks see more than 62 ps of slew at SS, which leaves about 5 ps below the kit's 60 ps at TT (TT read 64.1 ps where SS read 73.2 ps in run r10). It then swaps the cells of the setup paths under 5 ps at SS, except those whose outputs have less than 15 ps of hold slack. Hold is then repaired the other way. Each cell on a path with less than 3 ps of hold slack at FF goes one flavour slower (SLVT to LVT, LVT to RVT) if its outputs keep 30 ps of setup slack, and a cell whose swap costs setup is swapped back. On a scan shift path the launching register is the only cell. Last, the drivers of slew and capacitance misses go to SLVT. A swap keeps the footprint and the pins, and the stage fails if a net's pins have moved.
 
 On run r11's routed database the hold swaps changed 432 cells in two rounds. The flow's timing in ``func`` on the eco stage's extraction, one corner a session, without and with them:
 
@@ -632,7 +651,7 @@ On run r11's routed database the hold swaps changed 432 cells in two rounds. The
      - -19.7 ps
      - -6.3 ps
 
-The FF misses left are SRAM inputs whose cells are all RVT already, such as ``u_mbist.g_ram[8].bus_addr_q[5]`` into ``u_cand_w0`` (the SRAM's clock arrives 65 ps after the register's), and scan shift paths whose launching register is RVT. Each of them is a skew between two branches, so the stage then swaps clock buffers, which also keep their pins. For each path under 1 ps of hold slack at FF it tries, one buffer at a time, the buffers from the capturing register or SRAM up to the first cell that is not a buffer one flavour faster, and those of the launching register one flavour slower. A swap stays only if the endpoint gains, the worst hold slack and the number of hold paths under 1 ps get no worse, setup and its total negative slack get no worse, no setup path falls under 5 ps, and the register and SRAM clock pins that the buffer drives stay within 62 ps at SS or get no slower. The 5 ps rule is there because the stage's session, with both corners and the implementation constraints, reads setup about 3 ps away from sign-off's one-corner modes: without it, 37 swaps on run r11 took hold at FF to +1.1 ps but func setup at SS to -0.6 ps. With it, 35 swaps on run r11's database (a session of 17 minutes at 3 threads) gave, one corner a session:
+The FF misses left are SRAM inputs whose cells are all RVT already, such as ``u_mbist.g_ram[8].bus_addr_q[5]`` into ``u_cand_w0`` (the SRAM's clock arrives 65 ps after the register's), and scan shift paths whose launching register is RVT. Each of them is a skew between two branches, so the stage then swaps clock buffers, which also keep their pins. For each path under 1 ps of hold slack at FF it tries, one buffer at a time, the buffers from the capturing register or SRAM up to the first cell that is not a buffer one flavour faster, and those of the launching register one flavour slower. A swap stays only if the endpoint gains, the worst hold slack and the number of hold paths under 1 ps get no worse, setup and its total negative slack get no worse, no setup path falls under 5 ps, and the register and SRAM clock pins that the buffer drives stay within 62 ps at SS or get no slower. The 5 ps rule is there because the stage's session, with both corners and the implementation constraints, reads setup about 3 ps away from sign-off's one-corner modes. Without it, 37 swaps on run r11 took hold at FF to +1.1 ps but func setup at SS to -0.6 ps. With it, 35 swaps on run r11's database (a session of 17 minutes at 3 threads) gave, one corner a session:
 
 .. list-table::
    :header-rows: 1
@@ -654,11 +673,11 @@ The FF misses left are SRAM inputs whose cells are all RVT already, such as ``u_
      - +178.5 ps
      - +1.1 ps
 
-Most of the swaps are leaf and branch buffers of the context entries' gated clocks (entry 1, 4 and 6 faster; entries 0, 2, 5, 8, 10, 12 and 13 slower) and the SRAM branch of ``u_cand_w0`` (``sram_clkbuf_0_a`` and ``_b`` to SLVT).
+Most of the swaps are leaf and branch buffers of the context entries' gated clocks (entries 1, 4 and 6 faster, and entries 0, 2, 5, 8, 10, 12 and 13 slower) and the SRAM branch of ``u_cand_w0`` (``sram_clkbuf_0_a`` and ``_b`` to SLVT).
 
-Slew misses that appear with the routed wires need new cells, so slew is repaired at global route with a 30% margin, against 20% at placement and after the tree. In run r11 a net of 28 loads read 255.7 ps at global route, just under the 20% margin's 256 ps, and 334 ps once routed; the 30% margin took 315 buffers on 169 nets of run r11's tree.
+Slew misses that appear with the routed wires need new cells, so slew is repaired at global route with a 30% margin, against 20% at placement and after the tree. In run r11 a net of 28 loads read 255.7 ps at global route, just under the 20% margin's 256 ps, and 334 ps once routed. The 30% margin took 315 buffers on 169 nets of run r11's tree.
 
-Setup paths between registers or SRAMs that stay under 5 ps after the threshold swaps, with every data cell at SLVT or held for hold, are then given time by the clock in the same way: the capturing branch's buffers go one flavour slower and the launching branch's one flavour faster, one buffer at a time. A swap stays only if the endpoint gains, setup and its total negative slack get no worse, the worst hold slack stays at its value or at 1 ps if that is lower, no further hold path falls under 1 ps, and the clock pin slew rule above holds. Port paths are left out, because the stage's session, with both corners, counts the hit port from another clock reference than sign-off: on run r14's database it read -17.3 ps on ``hit_data[7]`` into ``u_config.hash_bucket[4]``, which sign-off passed (+4.6 ps in run r14e). On that database, five swaps (the clock of ``u_ctx_b0_lo`` one flavour slower, the leaf of ``u_context.drain_select[10]`` faster, and three more) took sign-off's one miss, -0.3 ps at SS into ``u_ctx_b0_lo`` ``wd_in[76]``, to a pass, and the whole sign-off passed (run r14e).
+Setup paths between registers or SRAMs that stay under 5 ps after the threshold swaps, with every data cell at SLVT or held for hold, are then given time by the clock in the same way. The capturing branch's buffers go one flavour slower and the launching branch's one flavour faster, one buffer at a time. A swap stays only if the endpoint gains, setup and its total negative slack get no worse, the worst hold slack stays at its value or at 1 ps if that is lower, no further hold path falls under 1 ps, and the clock pin slew rule above holds. Port paths are left out, because the stage's session, with both corners, counts the hit port from another clock reference than sign-off. On run r14's database it read -17.3 ps on ``hit_data[7]`` into ``u_config.hash_bucket[4]``, which sign-off passed (+4.6 ps in run r14e). On that database, five swaps (the clock of ``u_ctx_b0_lo`` one flavour slower, the leaf of ``u_context.drain_select[10]`` faster, and three more) took sign-off's one miss, -0.3 ps at SS into ``u_ctx_b0_lo`` ``wd_in[76]``, to a pass, and the whole sign-off passed (run r14e).
 
 A hold stage that adds cells can be run after it (``make hold``), but it is not part of the flow yet. It repairs the remaining slew with a 5% margin and hold at SS, TT and FF with a 5 ps margin, on the eco stage's extraction, with the new nets estimated from placement. The new cells are legalized around the locked ones, and the changed nets lose their wires. The detailed router then routes those nets, with the guides of every kept net taken off. On run r11 the repair took hold at FF from -19.7 to +5.0 ps and the slew misses from 7 to 0 with 385 new cells on 721 nets, but the router twice ripped up a kept net whose pin it then found without an access point (DRT-1231), and after the second start it stayed at about 930 violations from its third iteration on. The stage is left out until its route converges, so the final database is the eco stage's.
 
@@ -671,6 +690,6 @@ A first freeze at commit 6273822 (51,456 cells, core 298.458 x 149.310 um) was f
 
 The first change after the freeze came from the func timing report of run r04 at global route, which put the worst setup path at -102.4 ps from the hit port through the admission decode into the input buffer's ready and count registers. Commit c72b0af therefore decodes room, admission and the reservation flat from the head word. Synthesis of that commit gives 52,201 standard cells and 7,276.0 um2 at the floorplan (run r05), which leaves the core and die unchanged at 53.96% utilization.
 
-Two more changes follow from the func timing of run r05 at SS on extracted parasitics after routing. The memory BIST engine's select, enables, address and write data came from one register each, so that the select reached the 1,656 multiplexers in front of all twelve SRAMs through a single buffer tree (-169.8 ps into ``u_ctx_b1_hi.u_macro/wd_in[83]``). Each SRAM now has its own copy of these registers in ``u_mbist.g_ram[*]``, kept apart in synthesis by the flow's hook (flow/synth_keep.tcl), and each copy drives its SRAM's multiplexers through its own buffer ``u_mbist.g_ram[*].u_sel_buf``, whose output is the pin held at 1 in ``mbist``. Synthesis with this change and an AND-OR select of the reservation counter's three sums gave 53,092 standard cells and 7,369.4 um2 at the floorplan, and 54% utilization then gave a core of 299.538 x 149.850 um (53.97%) in place of 298.944 x 149.580 um (run r06, to placement). The AND-OR select was taken out again, since the reservation path still ended in one shared sum and missed setup by 11.8 ps after placement repair. Synthesis of the head RTL without it (commit ea5d7f6, run r07) gives 53,107 standard cells, and the flow derives from it at 54% the core of 299.538 x 149.850 um (53.97%) and the die of 308.178 x 158.490 um, which replace the outline above from run r07 on.
+Two more changes follow from the func timing of run r05 at SS on extracted parasitics after routing. The memory BIST engine's select, enables, address and write data came from one register each, so that the select reached the 1,656 multiplexers in front of all twelve SRAMs through a single buffer tree (-169.8 ps into ``u_ctx_b1_hi.u_macro/wd_in[83]``). Each SRAM now has its own copy of these registers in ``u_mbist.g_ram[*]``, kept apart in synthesis by the flow's hook (flow/synth_keep.tcl), and each copy drives its SRAM's multiplexers through its own buffer ``u_mbist.g_ram[*].u_sel_buf``, whose output is the pin held at 1 in ``mbist``. Synthesis with this change and an AND-OR select of the reservation counter's three sums gave 53,092 standard cells and 7,369.4 um2 at the floorplan, and 54% utilization then gave a core of 299.538 x 149.850 um (53.97%) in place of 298.944 x 149.580 um (run r06, to placement). The AND-OR select was taken out again, since the reservation path still ended in one shared sum and missed setup by 11.8 ps after placement repair. Synthesis without it (commit ea5d7f6, run r07) gave 53,107 standard cells, and the flow derives from it at 54% the core of 299.538 x 149.850 um (53.97%) and the die of 308.178 x 158.490 um, which replace the outline above from run r07 on.
 
-A further change follows from the sign-off of run r05e at SS, whose worst setup path (-152.1 ps) ran from ``hit_data[53]`` through the admission decode into ``u_event.reserved[5]``, ahead of the hit port's paths into ``u_input.count`` and the configuration registers. HASH now loads the word as it arrives and decodes it a cycle later, and admission is decided from registers and the chain read (see `Pipeline`_ and `Admission and reservations`_), so the port reaches only registers at the west edge. Synthesis of this change (commit 2d3b47e, runs r09 and r10) gives 53,011 standard cells and 53.91% utilization in the fixed outline.
+A further change follows from the sign-off of run r05e at SS, whose worst setup path (-152.1 ps) ran from ``hit_data[53]`` through the admission decode into ``u_event.reserved[5]``, ahead of the hit port's paths into ``u_input.count`` and the configuration registers. HASH now loads the word as it arrives and decodes it a cycle later, and admission is decided from registers and the chain read (see `Pipeline`_ and `Admission and reservations`_), so the port reaches only registers at the west edge. Synthesis of this change (commit 2d3b47e) gave 53,011 standard cells in runs r09 and r10 and 52,999 in run r14e, at 53.91% utilization in the fixed outline.

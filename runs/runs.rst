@@ -1,5 +1,5 @@
-Runs
-====
+Straubing-DRE runs
+==================
 
 Each run that decided something has a record beside this table. Slack is in ps at the slow corner for setup and the fast corner for hold, worst over the modes.
 
