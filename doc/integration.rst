@@ -3,7 +3,7 @@ Straubing-DRE integration notes
 
 Straubing-DRE is the rule dependency resolver of one match-engine cluster, and the processor places four copies of it. Each copy is a flat asap7 block with its own core clock domain, its own test access port and its own power bumps. It takes hits from the match engines adjacent on its west edge and sends events to the flow-action block farther east. The ports and their behaviour are specified in *Straubing-DRE interface*, and the structure, floorplan and grid in *Straubing-DRE plan*. These notes give what you need to place, connect, time and test the block.
 
-The figures below come from the views of run r14e, the database that was signed off at the level ``dre`` after the eco stage, built from the RTL of commit 2d3b47e (see *Straubing-DRE runs*). Release 1.0 is expected to give the same figures (see `Open items`_). Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
+These notes describe release 1.0 of the block, commit 107c278, signed off at the level ``dre`` by run r15 from an empty build folder (see *Straubing-DRE runs*). The figures below were read from the views of run r14e, which match run r15's byte for byte (the GDS and SPEF but for their dates), since both runs built the RTL of commit 2d3b47e with the same flow. Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
 
 Views
 -----
@@ -366,7 +366,6 @@ Open items
 * The SRAM is the kit's ``fakeram_256x128``, which has a typical Liberty only and no layout. Every SRAM timing and power figure is an estimate, and the GDS holds empty SRAM cells.
 * The timing models cover ``func`` only.
 
-* Run r14e is signed off at the level ``dre`` (SIGNOFF PASS, 28 checks, and 29 with the release checks), with setup +4.6 ps at SS, hold +1.1 ps at FF and 61.52 mW at TT on the peak workload (estimate). Its routed stages were kept from run r14, so it is not a run from an empty build folder.
-* Release 1.0 is to be one run from an empty build folder of commit 107c278, whose flow and sources are those of run r14e. Its figures replace those above when it is recorded.
-* The hit port's setup paths keep only 4.6 ps at SS in run r14e. They are the most likely place for a later run to miss.
+* Release 1.0 (run r15) is signed off at the level ``dre`` with SIGNOFF PASS (28 checks, and 29 with the release checks). Setup is +4.6 ps at SS, hold +1.1 ps at FF, and the peak workload takes 61.52 mW at TT (estimate).
+* The hit port's setup paths keep only 4.6 ps at SS in release 1.0. They are the most likely place for a later run to miss.
 * A hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound (*Straubing-DRE interface*, section Throughput and latency).

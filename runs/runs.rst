@@ -143,3 +143,11 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0
      - 0 by the router (run r14's route)
      - 26,329 um2 with macros (58.6% utilization), 61,820 cells
+   * - r15
+     - release 1.0: one ``make signoff`` from an empty build folder of commit 107c278 in 3 h 46 min: **SIGNOFF PASS**, 28 passed; own checks pass; views built and read back; the same netlist, parasitics and figures as run r14e
+     - +4.6 at sign-off (func/SS, ``hit_data[7]`` port path)
+     - 0 at sign-off
+     - +1.1 at sign-off (FF), +3.6 at SS, +4.6 at TT
+     - 0
+     - 0 by the router after nine iterations (27,347 after the first), 137 min at 11 threads, 33.7 GB
+     - 26,329 um2 with macros (58.6% utilization), 61,820 cells

@@ -2,28 +2,28 @@
 
 Straubing-DRE is the rule dependency resolver of an application-identification processor, one of four in the chip, one per match-engine cluster. It takes one hit per cycle on a 64-bit valid/ready stream, records the hit in a 256-bit Bloom context of its flow (1,024 flows in eight SRAMs), reads the hit's candidate bucket from four more SRAMs, checks each candidate rule against the flow's history and sends the rules that fire on a 64-bit event stream. Configuration packets travel in-band on the hit stream. The block is a flat ASAP7 design at 1.1 GHz with about 50,000 standard cells and 12 `fakeram_256x128` macros, with full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run r14e before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge](runs/img/r14e_eco.png)
+![Routed layout of release 1.0 before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge (drawn from run r14e, whose layout run r15 repeats)](runs/img/r14e_eco.png)
 
-The block is **signed off at the level `dre`** by run r14e: `make signoff SIGNOFF_FLAGS=--record` at commit 3a934f0 gave **SIGNOFF PASS dre: 28 passed**, and the project's own checks passed on its final database. Run r14e is not a run from an empty build folder. Run r14, one `make signoff` from a clean clone of commit 3d51391 in 3 h 39 min, took the head RTL (commit 2d3b47e) through placement, the clock trees, global and detailed routing (no router violations), the eco stage, fill, GDS and the whole sign-off run, and gave SIGNOFF FAIL on one item: setup -0.3 ps at SS in `func` on one SRAM write-data pin, whose data cells were all SLVT already. Hold passed in every mode and corner. Commit 3a934f0 adds clock buffer swaps for setup to the eco stage and changes no input of the earlier stages, so `make signoff` in a copy of run r14's build folder reran only the eco stage, fill, GDS, sign-off and the own checks, in 1 h 2 min. `signoff run signoff/dre.toml --release` on run r14e's database also gave SIGNOFF PASS (29 passed). One `make signoff` from an empty build folder at that commit has not been run yet, and release 1.0 waits for it. The one item of `signoff/pending` is the project's own: a hit that cuts a configuration packet short transfers its last event word at edge 11 (`latency_cut_packet`). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+**Release 1.0 is commit 107c278, signed off at the level `dre`.** Run r15, one `make signoff SIGNOFF_FLAGS=--record` of that commit from an empty build folder, took the RTL through synthesis, placement, the clock trees, global and detailed routing (no router violations), the eco stage, fill and GDS in one go, and gave **SIGNOFF PASS dre: 28 passed**. The project's own checks passed on its final database, and `signoff run signoff/dre.toml --release` on that database gave SIGNOFF PASS (29 passed, the record check comparing 19 figures). Its netlist, parasitics, views and sign-off figures are those of run r14e, the first database signed off, since the flow is deterministic at a fixed thread count and only documents and run records changed between the two commits. The one item of `signoff/pending` is the project's own: a hit that cuts a configuration packet short transfers its last event word at edge 11 (`latency_cut_packet`). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +4.6 ps in func and mbist (port path `hit_data[7]` into `u_config.hash_bucket[4]`); +117.1 ps at TT, +177.1 ps at FF | r14e sign-off, 3a934f0 (RTL 2d3b47e) |
-| Hold at FF | WNS >= 0 | +1.1 ps (+4.6 ps at TT, +3.6 ps at SS), every mode | r14e sign-off |
-| Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r14e sign-off and head RTL |
-| Hit-to-event latency | 10 cycles at most | 7 in the workload, transfer to transfer; 7 to 10 when a bucket and its chained bucket all fire; 11 for a four-word hit that cuts a configuration packet short (open, `latency_cut_packet`) | `+test=workload`, `+test=chain`, `+test=config`, head RTL |
-| SLVT share | 35% of instances at most | 5.54% of the final database's standard cells (scripts/vt_share.tcl) | r14e final |
-| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.113% on VDD, 1.380% on VSS at the workload's power (1.39% and 1.73% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r14e sign-off |
-| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.52 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r14e sign-off |
-| Clock pin slew at TT | 60 ps | 48.2 ps, no pin over; port skew 42.5 ps at SS against 45.45 ps | r14e sign-off |
-| Utilization at the floorplan | 54% | 53.91% | r10 |
-| Outline | 2:1, long east-west; die 48,600 to 48,900 um2 | die 312.660 x 156.330 um (48,878 um2), core 304.020 x 147.690 um | r14e sign-off goals |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, r14e sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | sign-off coverage, r14e sign-off |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +4.6 ps in func and mbist (port path `hit_data[7]` into `u_config.hash_bucket[4]`); +117.1 ps at TT, +177.1 ps at FF | r15 sign-off, 107c278 (RTL 2d3b47e) |
+| Hold at FF | WNS >= 0 | +1.1 ps (+4.6 ps at TT, +3.6 ps at SS), every mode | r15 sign-off |
+| Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r15 sign-off and the release RTL |
+| Hit-to-event latency | 10 cycles at most | 7 in the workload, transfer to transfer; 7 to 10 when a bucket and its chained bucket all fire; 11 for a four-word hit that cuts a configuration packet short (open, `latency_cut_packet`) | `+test=workload`, `+test=chain`, `+test=config`, the release RTL |
+| SLVT share | 35% of instances at most | 5.54% of the final database's standard cells (scripts/vt_share.tcl) | r15 final |
+| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.113% on VDD, 1.380% on VSS at the workload's power (1.39% and 1.73% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r15 sign-off |
+| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.52 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r15 sign-off |
+| Clock pin slew at TT | 60 ps | 48.2 ps, no pin over; port skew 42.5 ps at SS against 45.45 ps | r15 sign-off |
+| Utilization at the floorplan | 54% | 53.91% | r15 floorplan |
+| Outline | 2:1, long east-west; die 48,600 to 48,900 um2 | die 312.660 x 156.330 um (48,878 um2), core 304.020 x 147.690 um | r15 sign-off goals |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, r15 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.63% of branches | sign-off coverage, r15 sign-off |
 
 Open items stand in `signoff/pending` with their figures. The memory BIST test reads MBIST_STATUS long after a core reset has aborted a run, which catches the mutant that held `u_mbist.run_active_q` at 1 in its reset branch.
 
-One `make signoff` from a clean checkout took 3 h 39 min of wall clock in run r14, at 8 threads and 11 for detailed routing, which alone took 137 minutes and 34.6 GB; two routing sessions do not fit on a 48 GB machine at once. The eco stage of commit 3a934f0 takes 1,085 s against run r14's 873 s. Stage times and peaks are in runs/r14_release.rst.
+One `make signoff` from a clean checkout takes 3 h 46 min of wall clock (run r15) at 8 threads and 11 for detailed routing, which alone takes 137 minutes and 33.7 GB, so two routing sessions do not fit on a 48 GB machine at once. Stage times and peaks are in runs/r15_release.rst.
 
 ## Using the repository
 
@@ -40,7 +40,7 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 | `make signoff` | The whole flow to GDS, the whole sign-off run and the project's own checks |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script; `make views-selftest` then shows that each read-back refuses a damaged view |
 
-The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r14e's final database, `make signoff SIGNOFF_FLAGS=--record`), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
+The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r15's final database, `make signoff SIGNOFF_FLAGS=--record`), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
 
 ## Documents
 
