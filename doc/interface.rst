@@ -317,7 +317,7 @@ The events of a cut-short packet leave in this order:
 2. the cause 4 event of the packet;
 3. the events of the interrupting word, that is, its rules-fired words, its own error event, or, for a header, the answer to the packet that it starts.
 
-The cause 4 event takes a pipeline slot of its own, and the interrupting word is decoded one cycle later, so its events are one cycle later than they would have been. The interrupting word is admitted by the same rule as every other word (see `Admission`_), which leaves room for the cause 4 event and for every word that the interrupting word can produce. A cut-short packet therefore never loses an event, however full the event queue is.
+A hit that cuts a packet short is decoded at once, and its cause 4 event takes the empty pipeline slot just ahead of it. That slot belongs to the packet's last word or to a cycle in which the block waited for the hit, and it carries no event of its own. The hit's events are therefore exactly as early as those of any other hit. A header or a word of type 3 that cuts a packet short is decoded one cycle later instead, behind a pipeline slot of its own for the cause 4 event, so its events are one cycle later than they would have been. The interrupting word is admitted by the same rule as every other word (see `Admission`_), which leaves room for the cause 4 event and for every word that the interrupting word can produce. A cut-short packet therefore never loses an event, however full the event queue is.
 
 Event stream words
 ------------------
@@ -349,7 +349,7 @@ Event words leave in stream order. All events of a word, and the answer to a pac
 Throughput and latency
 ----------------------
 
-Latency is counted from the edge at which a word transfers on the hit stream (edge 0) to the edge at which an event word transfers on the event stream. A hit that finds the input buffer empty while admission is open goes straight into the pipeline. Its first event word is presented at edge 6 (``evt_valid`` is high with that word from edge 6) and transfers at edge 7 when ``evt_ready`` is high. Without back-pressure and without events of other words ahead of it, the words of one hit transfer at edges 7, 8, 9 and 10 at most, so the latency of every event word is 10 cycles or less. The one exception is a hit that cuts a packet short, described below.
+Latency is counted from the edge at which a word transfers on the hit stream (edge 0) to the edge at which an event word transfers on the event stream. A hit that finds the input buffer empty while admission is open goes straight into the pipeline. Its first event word is presented at edge 6 (``evt_valid`` is high with that word from edge 6) and transfers at edge 7 when ``evt_ready`` is high. Without back-pressure and without events of other words ahead of it, the words of one hit transfer at edges 7, 8, 9 and 10 at most, so the latency of every event word is 10 cycles or less. This includes a hit that cuts a packet short.
 
 .. list-table::
    :header-rows: 1
@@ -372,19 +372,24 @@ Latency is counted from the edge at which a word transfers on the hit stream (ed
    * - First word of a hit that transfers in the cycle after a seed write, counted from its own transfer
      - 6
      - 7
-   * - Cause 4 event, counted from the transfer of the interrupting word
+   * - Cause 4 event of a packet that a hit cuts short, counted from the hit's transfer
+     - 5
+     - 6
+   * - Words of a hit that cuts a packet short, when its bucket and chained bucket all fire
+     - 6, 7, 8, 9
+     - 7, 8, 9, 10
+   * - Cause 4 event of a packet that a header or a word of type 3 cuts short, counted from that word's transfer
      - 6
      - 7
-   * - First word of the interrupting word, counted from its own transfer
+   * - Answer to a seed write that cuts a packet short, counted from its own transfer
      - 7
      - 8
-   * - Words of an interrupting hit whose bucket and chained bucket all fire, counted from its own transfer
-     - 7, 8, 9, 10
-     - 8, 9, 10, 11
 
 A word that transfers while an earlier word still waits in the input buffer enters the pipeline one cycle later for each word ahead of it, and its events are later by as many cycles. This happens only under contention, which means behind a chained bucket or a cut-short packet in continuous traffic, or while admission is held.
 
-The word that cuts a packet short waits one cycle behind the cause 4 event even in an idle block, because the cause 4 event takes a pipeline slot of its own ahead of the word. A hit that cuts a packet short and gives four words therefore transfers its last word at edge 11, one cycle beyond the 10-cycle bound. This is the only case without contention in which an event word transfers after edge 10, and it needs a malformed packet. The cycle cannot be removed without a second pipeline slot in a cycle.
+A header or a word of type 3 that cuts a packet short waits one cycle behind the cause 4 event even in an idle block, because that event then takes a pipeline slot of its own ahead of the word. A hit does not wait. In every case the word behind the interrupting word enters the pipeline one cycle later, because HASH takes no word in the cycle after a cut.
+
+Release 1.0 decodes every interrupting word one cycle late, hits too. There, a hit that cuts a packet short and gives four words transfers its last word at edge 11.
 
 The block accepts one word per cycle, with these exceptions:
 
@@ -412,7 +417,7 @@ Every word enters the pipeline through its first register, HASH. HASH takes the 
    * - Chain read
      - The hit that left HASH at edge E - 1 has no chained bucket. Otherwise its chain read takes the pipeline slot at edge E, and HASH keeps its word for one more cycle
    * - Cut-short packet
-     - The word that HASH took at edge E - 1 does not cut a packet short. Otherwise HASH keeps that word for its second decode, after the cause 4 event
+     - The word that HASH took at edge E - 1 does not cut a packet short. Otherwise a hit leaves HASH at edge E with its own slot, any other word stays in HASH for its second decode after the cause 4 event, and HASH takes no new word at E
    * - Reset and memory BIST
      - Neither the sweep after a core reset nor a memory BIST run holds admission
 
@@ -432,7 +437,7 @@ The reservation count holds the words that wait in the event queue and the words
    * - Record write header, first data word of a record write
      - 0
 
-A slot's reservation is added at the edge at which its word leaves HASH. That is the edge after the word was taken, or one edge later for each cycle in which a chain read holds the word. A word that cuts a packet short gives two slots. The cause 4 event is added at the edge after the word was taken, and the word's own slot one edge later. A reservation is released five edges after it was added, at the edge at which the slot's words are written into the event queue or moved into the output buffer. A hit whose bucket chains releases two words at that edge and the other two one edge later, with its chained bucket's words. The words of a slot that stay in the queue are counted from the edge of its release.
+A slot's reservation is added at the edge at which its word leaves HASH. That is the edge after the word was taken, or one edge later for each cycle in which a chain read holds the word. A word that cuts a packet short gives two reservations. For a hit, both are added at the edge after the hit was taken (five words, or two for a hit refused with cause 3), and the cause 4 event's word is released one edge earlier than the hit's own, with the empty slot that carries it. For any other word, the cause 4 event's slot is added at the edge after the word was taken, and the word's own slot one edge later. A reservation is otherwise released five edges after it was added, at the edge at which the slot's words are written into the event queue or moved into the output buffer. A hit whose bucket chains releases two words at that edge and the other two one edge later, with its chained bucket's words. The words of a slot that stay in the queue are counted from the edge of its release.
 
 The queue moves one word into the output buffer at every edge at which the output buffer held fewer than two words, whether ``evt_ready`` is high or not. A new event word goes straight into the output buffer when the queue is empty and the output buffer has room. With ``evt_ready`` held low, the first two event words therefore fill the output buffer, and every later word waits in the queue and stays in the count.
 

@@ -120,7 +120,7 @@ Latency is counted from the edge at which the hit transfers on the hit stream to
 
 A bucket gives at most two words, because at most six ways fire at three rules a word. A chained bucket is read one cycle behind the hit's own bucket (see `Chain read`_) and gives at most two more. OUT presents one word a cycle. In the worst case, with every record of a bucket and of its chained bucket firing and no other traffic, the words are therefore presented at edges 6, 7, 8 and 9 and transfer at edges 7, 8, 9 and 10. The bound of 10 cycles is met with no cycle to spare.
 
-The bound holds for a hit that finds the input buffer empty, which is always the case without contention. Behind a chained bucket or a cut-short packet in continuous traffic, one word stays in the input buffer, and each later hit enters HASH one edge after its transfer until the traffic pauses. Because HASH takes its word from the port, only the head select and the hash of that word share the input budget, and the decode has the whole ISSUE cycle (see `Timing budgets`_). No stage may be added between MERGE and OUT, and a bucket is followed to one chained bucket at most. The chained bucket's own chain bits are ignored.
+The bound holds for a hit that finds the input buffer empty, which is always the case without contention. This includes a hit that cuts a packet short, whose cause 4 event travels in the empty slot ahead of it (see `Configuration ordering`_). Behind a chained bucket or a cut-short packet in continuous traffic, one word stays in the input buffer, and each later hit enters HASH one edge after its transfer until the traffic pauses. Because HASH takes its word from the port, only the head select and the hash of that word share the input budget, and the decode has the whole ISSUE cycle (see `Timing budgets`_). No stage may be added between MERGE and OUT, and a bucket is followed to one chained bucket at most. The chained bucket's own chain bits are ignored.
 
 Hazards
 -------
@@ -159,14 +159,14 @@ Configuration ordering
 
 Every word of the hit stream carries its type, so packet framing never depends on a word count. A record write is a header and two data words. The write uses the candidate SRAM's ISSUE slot of the last data word, so a hit behind the packet reads the new record and a hit ahead of it reads the old one. A seed write is a one-word packet. It is decoded from the HASH register like every other word and writes its seed row at its ISSUE edge, so the enables of the 392 seed registers come from a register. The word behind it is hashed in that same cycle, so the H3 functions read every seed row as it will stand after the edge, which is the output of the row's own enable multiplexer. The words behind a seed write are therefore hashed with the new row, and a seed write costs no cycle.
 
-Every packet is answered by one event, after its write, in stream order with the events of the hits ahead of it, because the answer travels in the packet's own pipeline slot. A word of another type that arrives before a record write's last data word ends the packet with a cause 4 error and no write. The error takes a pipeline slot of its own while the interrupting word stays in HASH, and the interrupting word is decoded on its own one cycle later. The words behind it wait in the input buffer for that cycle. Error causes and the acknowledgement layout are in *Straubing-DRE interface*, section Errors.
+Every packet is answered by one event, after its write, in stream order with the events of the hits ahead of it, because the answer travels in the packet's own pipeline slot. A word of another type that arrives before a record write's last data word ends the packet with a cause 4 error and no write. A hit that does so is decoded at once, as if no packet were open, and leaves HASH at the next edge with its own slot. Its cause 4 error goes into the pipeline slot just ahead of it, which is always empty: it belongs to the record header, to the first data word, or to a cycle in which HASH waited for the hit, and none of these gives an event. At the edge at which the hit leaves HASH, READ loads that slot as an error with cause 4. Every empty slot that HASH issues while a packet is open carries the header's bits 57:0 in its word, and a record header's own slot carries its own bits, so READ only sets the cause bits. The cause 4 event therefore leaves ahead of the hit's events, and the hit keeps the latency of any other hit. A header or a word of type 3 that cuts a packet short is handled as in release 1.0: the error takes a pipeline slot of its own while the interrupting word stays in HASH, and the word is decoded on its own one cycle later. In both cases HASH takes no word in the cycle after the cut, so the words behind wait in the input buffer for that cycle. Only hits have a latency bound, and keeping the slower rule for the other words keeps the change to the routed layout small. Error causes and the acknowledgement layout are in *Straubing-DRE interface*, section Errors.
 
 Admission and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slot reserves queue words when it leaves HASH decoded, at its ISSUE edge. A hit reserves four words (two for its bucket and two for a chained bucket). The last word of a packet and any word in error reserve one, and a record header or a record's first data word reserves none. A cause 4 error is a slot of its own with its own one-word reservation, and the interrupting word is decoded behind it with the reservation of its own kind (four words for a hit). Every slot therefore produces at most the words that it reserved, so a packet cut short next to a full queue loses no event. A hit's queue reservation is held from its ISSUE edge until its words are written at QUEUE, at the fifth edge after ISSUE, or the sixth with a chained bucket. The reservation count also holds the words that wait in the queue.
+Each slot reserves queue words when it leaves HASH decoded, at its ISSUE edge. A hit reserves four words (two for its bucket and two for a chained bucket). The last word of a packet and any word in error reserve one, and a record header or a record's first data word reserves none. When a header or a word of type 3 cuts a packet short, the cause 4 error is a slot of its own with its own one-word reservation, and the word is decoded behind it with the reservation of its own kind. A hit that cuts a packet short reserves the cause 4 event's word together with its own words, at the edge at which it leaves HASH (five words), and the empty slot ahead of it releases that word at QUEUE one edge before the hit's own release. Every slot therefore produces at most the words that it reserved, so a packet cut short next to a full queue loses no event. A hit's queue reservation is held from its ISSUE edge until its words are written at QUEUE, at the fifth edge after ISSUE, or the sixth with a chained bucket. The reservation count also holds the words that wait in the queue.
 
-HASH admits a word without looking at it, because the word may come straight from the port. Its type is known only a cycle later, so admission must leave room for the worst case. When HASH admits a word at an edge, neither that word nor the word then in HASH is in the count yet, and each can reserve up to four words. A word that cuts a packet needs five with its cause 4 event, but only a record header or a record's first data word can leave a packet open, and those reserve none. HASH therefore admits a word, of any type, only while the registered count is at most 32 - 2 x 4 = 24 and the write-back buffer has room for a hit (see `Write-back buffer depth`_). HASH also admits nothing while memory BIST holds admission, while a chain read holds HASH, or while HASH holds a word that cuts a packet for its second decode. Each of these conditions comes from a register or from the chain read, so ``hit_valid`` and ``hit_data`` never reach admission.
+HASH admits a word without looking at it, because the word may come straight from the port. Its type is known only a cycle later, so admission must leave room for the worst case. When HASH admits a word at an edge, neither that word nor the word then in HASH is in the count yet, and each can reserve up to four words. A word that cuts a packet needs five with its cause 4 event, but only a record header or a record's first data word can leave a packet open, and those reserve none. HASH therefore admits a word, of any type, only while the registered count is at most 32 - 2 x 4 = 24 and the write-back buffer has room for a hit (see `Write-back buffer depth`_). HASH also admits nothing while memory BIST holds admission, while a chain read holds HASH, or in the cycle after a word that cuts a packet. In that cycle HASH keeps the interrupting word, for its second decode or, after a hit, marked as empty. Admission at that edge reads the count from before the hit's five words were added, so a word admitted then could find the queue one word short. Each of these conditions comes from a register or from the chain read, so ``hit_valid`` and ``hit_data`` never reach admission.
 
 At one hit a cycle the count holds at most five hits (ISSUE to JUDGE), which is 5 x 4 = 20 words, so the rule leaves room for four more words in the queue. The word in HASH and the admitted word take at most eight, and the output buffer holds two more, so at most 30 words are in flight between admission and the port. The queue has 32, so reservations alone never hold a hit while ``evt_ready`` stays high. A hit can be held only by words that pile up in the queue when the hits give more than one word a cycle. QUEUE can write two words in a cycle and OUT takes one, so sustained back-pressure on the event stream reaches ``hit_ready`` through admission and the input buffer, and no word is lost. A configuration word is held by the same rule as a hit, so near a full queue it waits in the input buffer where a rule decoded by type would have admitted it. This costs cycles only while back-pressure or a full write-back buffer already holds the hits.
 
