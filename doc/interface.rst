@@ -384,17 +384,23 @@ Latency is counted from the edge at which a word transfers on the hit stream (ed
    * - Answer to a seed write that cuts a packet short, counted from its own transfer
      - 7
      - 8
+   * - Error event of a header with an unknown opcode or of a word of type 3 that cuts a packet short, counted from its own transfer
+     - 7
+     - 8
+   * - Error event of a hit with field code 6 or 7 that cuts a packet short, counted from its own transfer
+     - 6
+     - 7
 
 A word that transfers while an earlier word still waits in the input buffer enters the pipeline one cycle later for each word ahead of it, and its events are later by as many cycles. This happens only under contention, which means behind a chained bucket or a cut-short packet in continuous traffic, or while admission is held.
 
-A header or a word of type 3 that cuts a packet short waits one cycle behind the cause 4 event even in an idle block, because that event then takes a pipeline slot of its own ahead of the word. A hit does not wait. In every case the word behind the interrupting word enters the pipeline one cycle later, because HASH takes no word in the cycle after a cut.
+A header or a word of type 3 that cuts a packet short waits one cycle behind the cause 4 event even in an idle block, because that event then takes a pipeline slot of its own ahead of the word. The word behind it then enters the pipeline one cycle later as well. A hit that cuts a packet short does not wait, and the word behind it enters at once while the reservation count is 23 or less (see `Admission`_).
 
 Release 1.0 decodes every interrupting word one cycle late, hits too. There, a hit that cuts a packet short and gives four words transfers its last word at edge 11.
 
 The block accepts one word per cycle, with these exceptions:
 
 - a hit whose bucket chains costs one more cycle;
-- a cut-short packet costs one cycle for its error event;
+- a header or a word of type 3 that cuts a packet short costs one cycle for its error event, and a hit that does so costs one only while the reservation count is above 23;
 - a word of any type is held while the event queue is nearly full, by the rule in `Admission`_, so back-pressure on the event stream reaches ``hit_ready`` through the two-entry input buffer;
 - a word of any type is held while the write-back buffer could be full, which random flows cause about once in 10^6 hits (a cycle model of the buffer gave 0.9 held cycles per 10^6 hits over 4 x 10^8 cycles, and 2 of 160 workload seeds measure 99.98% and 99.99%).
 
@@ -417,7 +423,7 @@ Every word enters the pipeline through its first register, HASH. HASH takes the 
    * - Chain read
      - The hit that left HASH at edge E - 1 has no chained bucket. Otherwise its chain read takes the pipeline slot at edge E, and HASH keeps its word for one more cycle
    * - Cut-short packet
-     - The word that HASH took at edge E - 1 does not cut a packet short. Otherwise a hit leaves HASH at edge E with its own slot, any other word stays in HASH for its second decode after the cause 4 event, and HASH takes no new word at E
+     - The word that HASH took at edge E - 1 does not cut a packet short, or it is a hit and the reservation count, as loaded at edge E - 1, is 23 or less. A hit that cuts a packet short leaves HASH at edge E with its own slot. Any other word that does so stays in HASH for its second decode, after the cause 4 event
    * - Reset and memory BIST
      - Neither the sweep after a core reset nor a memory BIST run holds admission
 
@@ -441,7 +447,7 @@ A slot's reservation is added at the edge at which its word leaves HASH. That is
 
 The queue moves one word into the output buffer at every edge at which the output buffer held fewer than two words, whether ``evt_ready`` is high or not. A new event word goes straight into the output buffer when the queue is empty and the output buffer has room. With ``evt_ready`` held low, the first two event words therefore fill the output buffer, and every later word waits in the queue and stays in the count.
 
-The bound of 24 is the queue's 32 words less four for the word in HASH and four for the word being taken, because neither is counted yet and each can be a hit. A word that cuts a packet short needs five with its cause 4 event. Only a record header or a first data word can be in HASH ahead of it, and those reserve none, so the two words never need more than eight.
+The bound of 24 is the queue's 32 words less four for the word in HASH and four for the word being taken, because neither is counted yet and each can be a hit. A word that cuts a packet short needs five with its cause 4 event. Only a record header or a first data word can be in HASH ahead of it, and those reserve none, so the two words never need more than eight. Behind a hit that cuts a packet short, the word being taken comes on top of the hit's five words, which the count loaded at the same edge does not hold yet, so the bound is one word lower there: 23 + 5 + 4 = 32.
 
 ``hit_ready`` is low in a cycle exactly when the input buffer holds two words, once the sweep after a core reset has ended. A word that HASH does not take at its transfer edge is stored in the buffer, so ``hit_ready`` falls just after the edge that stores a second word and rises just after the edge at which HASH takes the head.
 

@@ -120,7 +120,7 @@ Latency is counted from the edge at which the hit transfers on the hit stream to
 
 A bucket gives at most two words, because at most six ways fire at three rules a word. A chained bucket is read one cycle behind the hit's own bucket (see `Chain read`_) and gives at most two more. OUT presents one word a cycle. In the worst case, with every record of a bucket and of its chained bucket firing and no other traffic, the words are therefore presented at edges 6, 7, 8 and 9 and transfer at edges 7, 8, 9 and 10. The bound of 10 cycles is met with no cycle to spare.
 
-The bound holds for a hit that finds the input buffer empty, which is always the case without contention. This includes a hit that cuts a packet short, whose cause 4 event travels in the empty slot ahead of it (see `Configuration ordering`_). Behind a chained bucket or a cut-short packet in continuous traffic, one word stays in the input buffer, and each later hit enters HASH one edge after its transfer until the traffic pauses. Because HASH takes its word from the port, only the head select and the hash of that word share the input budget, and the decode has the whole ISSUE cycle (see `Timing budgets`_). No stage may be added between MERGE and OUT, and a bucket is followed to one chained bucket at most. The chained bucket's own chain bits are ignored.
+The bound holds for a hit that finds the input buffer empty while admission is open, which is always the case without contention. This includes a hit that cuts a packet short, whose cause 4 event travels in the empty slot ahead of it (see `Configuration ordering`_). Behind a chained bucket or a cut-short packet in continuous traffic, one word stays in the input buffer, and each later hit enters HASH one edge after its transfer until the traffic pauses. Because HASH takes its word from the port, only the head select and the hash of that word share the input budget, and the decode has the whole ISSUE cycle (see `Timing budgets`_). No stage may be added between MERGE and OUT, and a bucket is followed to one chained bucket at most. The chained bucket's own chain bits are ignored.
 
 Hazards
 -------
@@ -159,14 +159,14 @@ Configuration ordering
 
 Every word of the hit stream carries its type, so packet framing never depends on a word count. A record write is a header and two data words. The write uses the candidate SRAM's ISSUE slot of the last data word, so a hit behind the packet reads the new record and a hit ahead of it reads the old one. A seed write is a one-word packet. It is decoded from the HASH register like every other word and writes its seed row at its ISSUE edge, so the enables of the 392 seed registers come from a register. The word behind it is hashed in that same cycle, so the H3 functions read every seed row as it will stand after the edge, which is the output of the row's own enable multiplexer. The words behind a seed write are therefore hashed with the new row, and a seed write costs no cycle.
 
-Every packet is answered by one event, after its write, in stream order with the events of the hits ahead of it, because the answer travels in the packet's own pipeline slot. A word of another type that arrives before a record write's last data word ends the packet with a cause 4 error and no write. A hit that does so is decoded at once, as if no packet were open, and leaves HASH at the next edge with its own slot. Its cause 4 error goes into the pipeline slot just ahead of it, which is always empty: it belongs to the record header, to the first data word, or to a cycle in which HASH waited for the hit, and none of these gives an event. At the edge at which the hit leaves HASH, READ loads that slot as an error with cause 4. Every empty slot that HASH issues while a packet is open carries the header's bits 57:0 in its word, and a record header's own slot carries its own bits, so READ only sets the cause bits. The cause 4 event therefore leaves ahead of the hit's events, and the hit keeps the latency of any other hit. A header or a word of type 3 that cuts a packet short is handled as in release 1.0: the error takes a pipeline slot of its own while the interrupting word stays in HASH, and the word is decoded on its own one cycle later. In both cases HASH takes no word in the cycle after the cut, so the words behind wait in the input buffer for that cycle. Only hits have a latency bound, and keeping the slower rule for the other words keeps the change to the routed layout small. Error causes and the acknowledgement layout are in *Straubing-DRE interface*, section Errors.
+Every packet is answered by one event, after its write, in stream order with the events of the hits ahead of it, because the answer travels in the packet's own pipeline slot. A word of another type that arrives before a record write's last data word ends the packet with a cause 4 error and no write. A hit that does so is decoded at once, as if no packet were open, and leaves HASH at the next edge with its own slot. Its cause 4 error goes into the pipeline slot just ahead of it, which is always empty: it belongs to the record header, to the first data word, or to a cycle in which HASH waited for the hit, and none of these gives an event. At the edge at which the hit leaves HASH, READ loads that slot as an error with cause 4. Every empty slot that HASH issues while a packet is open carries the header's bits 57:0 in its word, and a record header's own slot carries its own bits, so READ only sets the cause bits. The cause 4 event therefore leaves ahead of the hit's events, and the hit keeps the latency of any other hit. A header or a word of type 3 that cuts a packet short is handled as in release 1.0: the error takes a pipeline slot of its own while the interrupting word stays in HASH, and the word is decoded on its own one cycle later. A header or a word of type 3 that cuts a packet short therefore keeps the words behind it in the input buffer for a cycle, and a hit does so only near a full queue (see `Admission and reservations`_). Only hits have a latency bound, and keeping the slower rule for the other words keeps the change to the routed layout small. Error causes and the acknowledgement layout are in *Straubing-DRE interface*, section Errors.
 
 Admission and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slot reserves queue words when it leaves HASH decoded, at its ISSUE edge. A hit reserves four words (two for its bucket and two for a chained bucket). The last word of a packet and any word in error reserve one, and a record header or a record's first data word reserves none. When a header or a word of type 3 cuts a packet short, the cause 4 error is a slot of its own with its own one-word reservation, and the word is decoded behind it with the reservation of its own kind. A hit that cuts a packet short reserves the cause 4 event's word together with its own words, at the edge at which it leaves HASH (five words), and the empty slot ahead of it releases that word at QUEUE one edge before the hit's own release. Every slot therefore produces at most the words that it reserved, so a packet cut short next to a full queue loses no event. A hit's queue reservation is held from its ISSUE edge until its words are written at QUEUE, at the fifth edge after ISSUE, or the sixth with a chained bucket. The reservation count also holds the words that wait in the queue.
 
-HASH admits a word without looking at it, because the word may come straight from the port. Its type is known only a cycle later, so admission must leave room for the worst case. When HASH admits a word at an edge, neither that word nor the word then in HASH is in the count yet, and each can reserve up to four words. A word that cuts a packet needs five with its cause 4 event, but only a record header or a record's first data word can leave a packet open, and those reserve none. HASH therefore admits a word, of any type, only while the registered count is at most 32 - 2 x 4 = 24 and the write-back buffer has room for a hit (see `Write-back buffer depth`_). HASH also admits nothing while memory BIST holds admission, while a chain read holds HASH, or in the cycle after a word that cuts a packet. In that cycle HASH keeps the interrupting word, for its second decode or, after a hit, marked as empty. Admission at that edge reads the count from before the hit's five words were added, so a word admitted then could find the queue one word short. Each of these conditions comes from a register or from the chain read, so ``hit_valid`` and ``hit_data`` never reach admission.
+HASH admits a word without looking at it, because the word may come straight from the port. Its type is known only a cycle later, so admission must leave room for the worst case. When HASH admits a word at an edge, neither that word nor the word then in HASH is in the count yet, and each can reserve up to four words. A word that cuts a packet needs five with its cause 4 event, but only a record header or a record's first data word can leave a packet open, and those reserve none. HASH therefore admits a word, of any type, only while the registered count is at most 32 - 2 x 4 = 24 and the write-back buffer has room for a hit (see `Write-back buffer depth`_). HASH also admits nothing while memory BIST holds admission, while a chain read holds HASH, or while HASH holds a header or a word of type 3 that cuts a packet for its second decode. At the edge at which a hit that cuts a packet leaves HASH, admission reads a count that does not hold the hit's five words yet, and the word taken then can reserve four more. HASH then admits a word only while the count is at most 23, because 23 + 5 + 4 = 32. Each of these conditions comes from a register or from the chain read, so ``hit_valid`` and ``hit_data`` never reach admission.
 
 At one hit a cycle the count holds at most five hits (ISSUE to JUDGE), which is 5 x 4 = 20 words, so the rule leaves room for four more words in the queue. The word in HASH and the admitted word take at most eight, and the output buffer holds two more, so at most 30 words are in flight between admission and the port. The queue has 32, so reservations alone never hold a hit while ``evt_ready`` stays high. A hit can be held only by words that pile up in the queue when the hits give more than one word a cycle. QUEUE can write two words in a cycle and OUT takes one, so sustained back-pressure on the event stream reaches ``hit_ready`` through admission and the input buffer, and no word is lost. A configuration word is held by the same rule as a hit, so near a full queue it waits in the input buffer where a rule decoded by type would have admitted it. This costs cycles only while back-pressure or a full write-back buffer already holds the hits.
 
@@ -253,6 +253,26 @@ The tree is built in three steps.
    Clusters of 12 add a level of the tree in places, which widens the spread, so 16 within 40 um are used. The builder closes a few free leaves with sinks from both ends of the block. On run r11's placement two leaves spanned about 115 um, and the four context read registers at the far end of one of them routed at 62.3 ps at TT. A register more than 50 um from the median of its leaf's registers is therefore moved to the nearest other leaf of the same tree that drives fewer than 20 sinks (15 registers on run r11's placement).
 2. The builder gives macros a tree of their own, which clocked the SRAMs about 170 ps ahead of the registers. The SRAM clock pins are therefore taken off the clock net before the tree is built and hung on the register tree after it. Each SRAM is driven through two buffers, the first on the net one level above the nearest free leaf buffer and the second in the channel beside the clock pin, which is at the north end of the macro, about 100 um from the logic.
 3. Each gated branch and each SRAM branch is then brought to the mean register arrival at SS. An SRAM that arrives late has its first buffer moved up the tree one level at a time, and a branch that arrives early gets BUFx4 delay buffers in front of its clock gate or SRAM pin, as long as each buffer brings its mean closer to the target. A delay buffer adds about 27 ps in front of a clock gate and 45 ps in front of an SRAM.
+
+Release 1.0's routed tree misses the spread target. On run r15's final database the clock report reads, on extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Register spread, 1st to 99th percentile
+     - Register spread, first to last
+     - Branch means against the register mean
+   * - SS
+     - 70.1 ps
+     - 93.1 ps
+     - 390.9 to 448.4 ps against 409.5 ps (-18.6 to +38.9 ps)
+   * - FF
+     - 40.6 ps
+     - 50.6 ps
+     - 248.1 to 276.1 ps against 258.3 ps
+
+The earliest and the latest registers are both in write-back buffer entries (``u_context.gen_entry[15]`` at 379.5 ps and ``gen_entry[14]`` at 472.7 ps at SS), each of which is a gated branch of 256 registers. Step 3 balances a branch's mean only in steps of one delay buffer (about 27 ps) and never pulls a late branch earlier, and the spread inside the long entry branches stays as the builder left it. Those two effects set the figure, and about 6,000 hold buffers after the tree pay for it. Release 1.1 keeps the tree, since its ECO adds no register and no clock cell.
 
 The ``tck`` tree is built the same way and serves only the TAP. The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival of the built tree.
 
@@ -693,3 +713,17 @@ The first change after the freeze came from the func timing report of run r04 at
 Two more changes follow from the func timing of run r05 at SS on extracted parasitics after routing. The memory BIST engine's select, enables, address and write data came from one register each, so that the select reached the 1,656 multiplexers in front of all twelve SRAMs through a single buffer tree (-169.8 ps into ``u_ctx_b1_hi.u_macro/wd_in[83]``). Each SRAM now has its own copy of these registers in ``u_mbist.g_ram[*]``, kept apart in synthesis by the flow's hook (flow/synth_keep.tcl), and each copy drives its SRAM's multiplexers through its own buffer ``u_mbist.g_ram[*].u_sel_buf``, whose output is the pin held at 1 in ``mbist``. Synthesis with this change and an AND-OR select of the reservation counter's three sums gave 53,092 standard cells and 7,369.4 um2 at the floorplan, and 54% utilization then gave a core of 299.538 x 149.850 um (53.97%) in place of 298.944 x 149.580 um (run r06, to placement). The AND-OR select was taken out again, since the reservation path still ended in one shared sum and missed setup by 11.8 ps after placement repair. Synthesis without it (commit ea5d7f6, run r07) gave 53,107 standard cells, and the flow derives from it at 54% the core of 299.538 x 149.850 um (53.97%) and the die of 308.178 x 158.490 um, which replace the outline above from run r07 on.
 
 A further change follows from the sign-off of run r05e at SS, whose worst setup path (-152.1 ps) ran from ``hit_data[53]`` through the admission decode into ``u_event.reserved[5]``, ahead of the hit port's paths into ``u_input.count`` and the configuration registers. HASH now loads the word as it arrives and decodes it a cycle later, and admission is decided from registers and the chain read (see `Pipeline`_ and `Admission and reservations`_), so the port reaches only registers at the west edge. Synthesis of this change (commit 2d3b47e) gave 53,011 standard cells in runs r09 and r10 and 52,999 in run r14e, at 53.91% utilization in the fixed outline.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes only the decode of a hit that cuts a packet short (see `Configuration ordering`_ and `Admission and reservations`_). The change is made as an ECO on release 1.0's routed database, so that the floorplan, the grid, the clock trees, every register and nearly every wire stay as signed off. The RTL change is a patch to a copy of the sources, and the gate change is written by hand from it (eco/cut_hit.tcl), because synthesis of the patched RTL gives a different netlist throughout. Sign-off's equivalence check proves the gate change against the synthesis of the patched copy.
+
+The gate change has these parts:
+
+- a decode state for every load of the packet state registers but the scan chain, idle while a hit cuts a packet. Each bit is one AND-OR gate of the state bit and the valid hit in HASH, so the decode's paths into the write-back buffer and the SRAM pins gain one gate;
+- the cut signal itself, from the HASH registers, which turns the empty slot at READ into the cause 4 event (the kind and the cause bits of the READ registers), adds one to the reservation count through an incrementer after its next value, and gates admission with a count of 23 or less;
+- the header select of the slot word's bits 57:0, which also takes the header while the decode state is PACKET_LOW.
+
+No register, clock cell or port is added, and no cell is removed or moved. The targets of the change, held as goals by its sign-off configuration, are at most 40 cells added, none removed or moved, and at most 120 nets routed again. The fill is taken out before the new cells are legalized and put back after routing, so the frozen check leaves fill cells out. The changed nets are routed again in a session of their own, and the release's own eco stage (threshold swaps) and finishing stage then run on the result, in the ECO's build folder.
+
