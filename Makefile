@@ -5,9 +5,10 @@ SIGNOFF_CONFIG := signoff/dre.toml
 SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := all
-.PHONY: all test lint signoff-quick signoff-early signoff ci views view-files views-selftest clean check-floorplan
+.PHONY: all test lint signoff-quick signoff-early signoff signoff-release signoff-eco ci views view-files views-selftest clean check-floorplan
 
 include flow/flow.mk
+include eco/eco.mk
 -include scripts/checks.mk
 
 all: views
@@ -30,21 +31,37 @@ signoff-quick:
 signoff-early: $(DRE_BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(DRE_BUILD)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Continuous integration: sources, then the flow through placement
-ci: signoff-quick place signoff-early check-floorplan
+# Continuous integration: the sources of both releases, then the flow through
+# placement
+ci: signoff-quick eco-quick place signoff-early check-floorplan
 
-# Whole sign-off from a clean checkout, then the project's own scripts.
-# SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
+# Whole sign-off from a clean checkout: release 1.0, then the ECO of release
+# 1.1, each with the project's own scripts. Release 1.0's sign-off waits for
+# the ECO's detailed route, since the two sessions do not fit in memory at
+# once, and then runs beside the ECO's later stages.
+# SIGNOFF_FLAGS=--record adds release 1.0's figures to runs/signoff.csv, and
+# ECO_SIGNOFF_FLAGS=--record those of release 1.1.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?=
 signoff: finish
+	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco
+
+signoff-release: finish | $(ECO_BUILD)/6_route.odb
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/dre
-	$(MAKE) own-checks
+	$(MAKE) --no-print-directory own-checks
+
+signoff-eco: eco-finish $(ECO_BUILD)/1_synth.v $(ECO_SOURCE)/design.json
+	signoff run signoff/dre_eco.toml $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/dre_eco
+	$(MAKE) --no-print-directory eco-own-checks
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode,
-# each read back. The views take FLOW_THREADS sessions of one thread at a time.
-# For the views of a finished database without running the flow, treat the
-# stream as up to date: make views DRE_BUILD=DIR -o DIR/6_final.gds
-VIEWS_DIR = $(DRE_BUILD)/views
+# each read back, of release 1.1, or of release 1.0 with RELEASE=1.0. The
+# views take FLOW_THREADS sessions of one thread at a time. For the views of a
+# finished database without running the flow, treat the stream as up to date:
+# make views VIEWS_BUILD=DIR -o DIR/6_final.gds
+RELEASE ?= 1.1
+VIEWS_BUILD ?= $(if $(filter 1.0,$(RELEASE)),$(DRE_BUILD),$(ECO_BUILD))
+VIEWS_DIR = $(VIEWS_BUILD)/views
 VIEW_MODES := func shift mbist
 VIEW_CORNERS := slow typical fast
 VIEW_FILES := dre_func.sdc $(VIEW_CORNERS:%=dre_%.lib) dre_shift.sdc dre_mbist.sdc dre_bumps.txt dre.lef \
@@ -54,11 +71,11 @@ VIEW_SESSION = BUILD_DIR=$(DRE_BUILD) FLOW_THREADS=1 openroad -threads 1 -exit -
 VIEW_STA = BUILD_DIR=$(DRE_BUILD) FLOW_THREADS=1 VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit
 RUN_NAME ?=
 
-views: $(DRE_BUILD)/6_final.gds
+views: $(VIEWS_BUILD)/6_final.gds
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR) $(DRE_LOGS)
-	$(MAKE) --no-print-directory -j $(FLOW_THREADS) DRE_BUILD=$(DRE_BUILD) view-files
-	$(MAKE) --no-print-directory -j $(FLOW_THREADS) DRE_BUILD=$(DRE_BUILD) $(VIEW_CHECKS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_BUILD)/logs
+	$(MAKE) --no-print-directory -j $(FLOW_THREADS) DRE_BUILD=$(VIEWS_BUILD) VIEWS_BUILD=$(VIEWS_BUILD) view-files
+	$(MAKE) --no-print-directory -j $(FLOW_THREADS) DRE_BUILD=$(VIEWS_BUILD) VIEWS_BUILD=$(VIEWS_BUILD) $(VIEW_CHECKS)
 	ls -l $(VIEWS_DIR)
 
 view-files: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
@@ -102,7 +119,7 @@ view-check-sdc-%: $(VIEWS_DIR)/dre_%.sdc $(VIEWS_DIR)/dre.v
 
 # Show that each read-back fails on a damaged view: a truncated abstract, a
 # model with a pin renamed and constraints that name a missing port
-SELFTEST_DIR = $(DRE_BUILD)/views-selftest
+SELFTEST_DIR = $(VIEWS_BUILD)/views-selftest
 views-selftest:
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_DIR)
@@ -116,7 +133,7 @@ views-selftest:
 	    sdc:missing_port.sdc:sta:hit_word; do \
 	  IFS=: read kind file tool reason <<< "$$view"; \
 	  echo "views-selftest: reading the damaged $$file"; \
-	  if VIEW_KIND=$$kind VIEW_MODE=func VIEW_FILE=$(SELFTEST_DIR)/$$file BUILD_DIR=$(DRE_BUILD) FLOW_THREADS=1 \
+	  if VIEW_KIND=$$kind VIEW_MODE=func VIEW_FILE=$(SELFTEST_DIR)/$$file BUILD_DIR=$(VIEWS_BUILD) FLOW_THREADS=1 \
 	      VIEWS_DIR=$(VIEWS_DIR) $$tool -no_init -no_splash -exit scripts/check_views.tcl \
 	      > $(SELFTEST_DIR)/$$file.log 2>&1; then \
 	    echo "views-selftest: FAIL, the check passed the damaged $$file"; status=1; \

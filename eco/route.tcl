@@ -1,12 +1,11 @@
-# Detailed routing of the hold ECO of Straubing-DRE
-#
-# A session of its own, without the parasitics and timing graph of the ECO.
+# Detailed routing of the changed nets of an ECO
 
-set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/settings.tcl
+# A session of its own, without the parasitics and timing graph of the ECO.
+set eco_dir [file dirname [file normalize [info script]]]
+source $eco_dir/../flow/settings.tcl
 
 read_libraries
-read_db $build_dir/6_hold_grt.odb
+read_db $build_dir/6_change.odb
 set clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
@@ -68,8 +67,8 @@ proc route_again {pin} {
   puts "eco: $name on the router's pin $pin is routed again"
 }
 set rerouted {}
-set checksum [lindex [exec sha1sum $build_dir/6_hold_grt.odb] 0]
-set pin_file $reports_dir/6_6_no_access_pins.txt
+set checksum [lindex [exec sha1sum $build_dir/6_change.odb] 0]
+set pin_file $reports_dir/6_route_no_access_pins.txt
 if {[file exists $pin_file]} {
   set file [open $pin_file]
   while {[gets $file line] >= 0} {
@@ -82,7 +81,7 @@ if {[file exists $pin_file]} {
 }
 for {set attempt 1} {$to_route > 0 && $attempt <= 8} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports_dir/6_6_eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports_dir/6_route_drc.rpt -verbose 1} message]
   set text [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -103,10 +102,10 @@ for {set attempt 1} {$to_route > 0 && $attempt <= 8} {incr attempt} {
   puts "eco: attempt $attempt stopped with DRT-1231"
 }
 puts "eco: [llength $rerouted] kept nets routed again after DRT-1231: $rerouted"
-report_stage_usage 6_6_detailed
+report_stage_usage 6_route_detailed
 
 # Fail on any net left without wires
-check_antennas -report_file $reports_dir/6_hold_antennas.txt
+check_antennas -report_file $reports_dir/6_route_antennas.txt
 global_connect
 check_supplies
 set unrouted 0
@@ -118,22 +117,22 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
   error "eco: $unrouted nets are not routed"
 }
-write_db $build_dir/6_hold.odb
+write_db $build_dir/6_route.odb
 
 # Report timing on the new extraction, at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_hold.spef
+write_spef $build_dir/6_route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_hold.spef
+  read_spef -corner $corner $build_dir/6_route.spef
 }
-sta::redirect_file_begin $reports_dir/6_hold_area.txt
+sta::redirect_file_begin $reports_dir/6_route_area.txt
 report_design_area
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
-report_vt_share 6_hold
-save_layout_image $reports_dir/6_hold.png
-report_stage_usage 6_hold
+report_vt_share 6_route
+save_layout_image $reports_dir/6_route.png
+report_stage_usage 6_route

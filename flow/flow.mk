@@ -23,7 +23,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan pdn place place-timing cts cts-timing global global-timing route route-timing eco eco-timing hold hold-timing finish finish-timing flow-inputs
+.PHONY: synth floorplan pdn place place-timing cts cts-timing global global-timing route route-timing eco eco-timing finish finish-timing flow-inputs
 
 synth: $(DRE_BUILD)/1_synth.v
 floorplan: $(DRE_BUILD)/2_floorplan.odb
@@ -33,7 +33,6 @@ cts: $(DRE_BUILD)/5_cts.odb cts-timing
 global: $(DRE_BUILD)/6_1_global.odb global-timing
 route: $(DRE_BUILD)/6_route.odb route-timing
 eco: $(DRE_BUILD)/6_eco.odb eco-timing
-hold: $(DRE_BUILD)/6_hold.odb hold-timing
 finish: $(DRE_BUILD)/6_final.gds finish-timing
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so that
@@ -55,8 +54,6 @@ $(eval $(call content_stamp,cts,$(DRE_BUILD)/4_place.odb flow/cts.tcl $(FLOW_COM
 $(eval $(call content_stamp,global,$(DRE_BUILD)/5_cts.odb flow/global_route.tcl $(FLOW_COMMON),$(DRE_BUILD)/5_cts.odb))
 $(eval $(call content_stamp,route,$(DRE_BUILD)/6_1_global.odb flow/route.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_1_global.odb))
 $(eval $(call content_stamp,eco,$(DRE_BUILD)/6_route.odb flow/eco.tcl flow/eco_common.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_route.odb))
-$(eval $(call content_stamp,eco_hold,$(DRE_BUILD)/6_eco.odb flow/eco_hold.tcl flow/eco_common.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_eco.odb))
-$(eval $(call content_stamp,eco_route,$(DRE_BUILD)/6_hold_grt.odb flow/eco_route.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_hold_grt.odb))
 $(eval $(call content_stamp,finish,$(DRE_BUILD)/6_eco.odb flow/finish.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_eco.odb))
 
 # Synthesize with ORFS, keeping its work under the build folder
@@ -95,18 +92,6 @@ $(DRE_BUILD)/6_route.odb: $(DRE_STAMPS)/route
 $(DRE_BUILD)/6_eco.odb: $(DRE_STAMPS)/eco
 	mkdir -p $(DRE_LOGS)
 	$(OPENROAD_RUN) -log $(DRE_LOGS)/6_eco.log flow/eco.tcl
-
-# Hold and slew repair with new cells, then a detailed route of the changed
-# nets in a session of its own. This is a trial stage outside the flow: its
-# route did not converge on run r11 (931 router violations after five
-# iterations), so finish takes the eco stage's database.
-$(DRE_BUILD)/6_hold_grt.odb: $(DRE_STAMPS)/eco_hold
-	mkdir -p $(DRE_LOGS)
-	$(OPENROAD_RUN) -log $(DRE_LOGS)/6_hold_grt.log flow/eco_hold.tcl
-
-$(DRE_BUILD)/6_hold.odb: $(DRE_STAMPS)/eco_route
-	mkdir -p $(DRE_LOGS)
-	$(ROUTE_RUN) -log $(DRE_LOGS)/6_hold.log flow/eco_route.tcl
 
 $(DRE_BUILD)/6_final.odb: $(DRE_STAMPS)/finish
 	mkdir -p $(DRE_LOGS)
@@ -147,5 +132,4 @@ $(eval $(call mode_timing,cts,5_cts))
 $(eval $(call mode_timing,global,6_1_global))
 $(eval $(call mode_timing,route,6_route))
 $(eval $(call mode_timing,eco,6_eco))
-$(eval $(call mode_timing,hold,6_hold))
 $(eval $(call mode_timing,finish,6_final))

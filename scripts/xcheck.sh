@@ -11,6 +11,7 @@ cd "$root"
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 build=${CHECKS_BUILD:-build/checks}/xcheck
 netlist=${1:-}
+design=${XCHECK_DESIGN:-design.json}
 mkdir -p "$build"
 
 fail() {
@@ -25,10 +26,10 @@ done
 # Collect the design sources
 if [ -z "$netlist" ]; then
   name=rtl
-  sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read the source list of design.json"
+  sources=$(python3 -c 'import json; print(" ".join(json.load(open("'$design'"))["files"]))') \
+    || fail "cannot read the source list of $design"
   models=(asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
-  echo "xcheck: RTL from design.json"
+  echo "xcheck: RTL from $design"
 else
   [ -s "$netlist" ] || fail "no netlist $netlist"
   name=$(basename "$netlist" .v)
