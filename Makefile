@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/dre.toml
 SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := all
-.PHONY: all test lint signoff-quick signoff-early signoff signoff-release signoff-eco ci views view-files views-selftest clean check-floorplan
+.PHONY: all test lint signoff-quick signoff-early signoff signoff-release signoff-eco ci ci-sources ci-flow views view-files views-selftest clean check-floorplan
 
 include flow/flow.mk
 include eco/eco.mk
@@ -31,9 +31,18 @@ signoff-quick:
 signoff-early: $(DRE_BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(DRE_BUILD)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Continuous integration: the sources of both releases, then the flow through
+# Continuous integration: the sources of both releases beside the flow through
 # placement
-ci: signoff-quick eco-quick place signoff-early check-floorplan
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-sources ci-flow
+
+ci-sources:
+	$(MAKE) --no-print-directory signoff-quick
+	$(MAKE) --no-print-directory eco-quick
+
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory signoff-early check-floorplan
 
 # Whole sign-off from a clean checkout: release 1.0, then the ECO of release
 # 1.1, each with the project's own scripts. Release 1.0's sign-off waits for

@@ -122,10 +122,31 @@ The worst setup paths of run r05e started at the hit port and ended in the reser
    * - DR19
      - A hit that cuts a record-write packet short and gives four words transfers its last word at edge 11. The cause 4 event takes the ISSUE slot at edge 1, the hit issues at edge 2, and its words transfer at edges 8 to 11. This exceeds the 10-cycle bound of the statement of work. The design before the change behaved the same.
      - Minor
-     - None in the RTL, since removing the cycle needs a second ISSUE slot a cycle. The interface states the case as the only one without contention that misses the bound, and it stands in the list of open items.
-     - ``+test=config`` asserts edges 8 to 11 for a four-word hit that cuts a packet after one and after two words.
+     - None in release 1.0, whose interface states the case as the only one without contention that misses the bound. Release 1.1 decodes such a hit at once and turns the empty slot ahead of it into the cause 4 event at READ, so no second ISSUE slot is needed (DR21 below).
+     - Release 1.0: ``+test=config`` asserts edges 8 to 11 for a four-word hit that cuts a packet after one and after two words. Release 1.1: the patched ``+test=config`` asserts the cause 4 event at edge 6 and the hit's words at 7 to 10, and fails on release 1.0's RTL.
    * - DR20
      - The change was described as leaving coverage and mutants unchanged before any coverage or mutant run had been made on it.
      - Minor
      - Sign-off's coverage and mutant checks were run on the changed RTL.
      - Sign-off of the sources (``--only lock,design,bench,coverage,mutants``) on the changed RTL.
+
+Release 1.1
+-----------
+
+The change of release 1.1, which decodes a hit that cuts a packet short at once, was reviewed in the same way from the statement of work, the interface and the changed plan, before its RTL was written. The cut cases were worked through edge by edge: a cut after the header and after the first data word, back to back and after idle cycles, a nearly full queue with ``evt_ready`` low, a core reset in the cycle of the cut, a chained bucket behind the cutting hit and ahead of the packet, a cutting hit with field code 6 or 7, and a header that cuts a packet followed by a hit that cuts the new one. One fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR21
+     - In an idle block, a record header transfers at edge 0, a hit that cuts its packet at edge 1, and a hit Y at edge 2. HASH takes no word at edge 2, because the plan held admission for a cycle after every cut, so Y enters HASH at edge 3 and its four words transfer 8 to 11 cycles after its own transfer. Admission at edge 2 reads a count without the cutting hit's five words, and taking Y could need at most 0 + 5 + 4 words. Release 1.0 behaved the same.
+     - Minor
+     - Behind a hit that cuts a packet short, HASH takes the next word at once while the count, as loaded at the edge before, is 23 or less (23 + 5 + 4 = 32). Behind a header or a word of type 3 that cuts a packet, the next word still waits for the second decode.
+     - The patched ``+test=config``: the hit behind a cutting hit presents its first word at edge 6 and transfers every word by edge 10, and the nearly full queue cases at fills of 20 to 27 words check every transfer edge against the bench's model of admission.
+

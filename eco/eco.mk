@@ -9,7 +9,7 @@ ECO_RUN = BUILD_DIR=$(ECO_BUILD) ECO_START=$(DRE_BUILD) FLOW_THREADS=$(FLOW_THRE
 ECO_ROUTE_RUN = BUILD_DIR=$(ECO_BUILD) FLOW_THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
   openroad -threads $(ROUTE_THREADS) -exit -no_init -no_splash
 
-.PHONY: eco-source eco-test eco-synth eco-change eco-route eco-finish eco-quick eco-own-checks
+.PHONY: eco-source eco-test eco-synth eco-change eco-route eco-finish eco-quick eco-own-checks eco-picture
 
 # Rewrite a stage's stamp only when the content of its inputs changes. The
 # inputs may be globs that the shell expands, for files that an earlier stage
@@ -77,3 +77,8 @@ eco-quick: $(ECO_SOURCE)/design.json
 eco-own-checks:
 	XCHECK_DESIGN=$(ECO_SOURCE)/design.json CHECKS_BUILD=$(ECO_BUILD)/checks $(MAKE) --no-print-directory \
 	  BUILD=$(ECO_BUILD) own-checks
+
+# Layout pictures of the ECO's cells for the run record
+eco-picture: $(ECO_BUILD)/6_final.gds
+	BUILD_DIR=$(ECO_BUILD) PICTURE_DIR=$(ECO_BUILD)/reports QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash eco/picture.tcl
