@@ -367,5 +367,6 @@ Open items
 * The timing models cover ``func`` only.
 
 * Release 1.0 (run r15) is signed off at the level ``dre`` with SIGNOFF PASS (28 checks, and 29 with the release checks). Setup is +4.6 ps at SS, hold +1.1 ps at FF, and the peak workload takes 61.52 mW at TT (estimate).
+* Release 1.1, which transfers every event word of a hit that cuts a packet short by edge 10, is not routed yet, so it has no views. Its port behaviour is that of *Straubing-DRE interface*, and release 1.0's differences are stated there. Use release 1.0's views until release 1.1 is signed off.
 * The hit port's setup paths keep only 4.6 ps at SS in release 1.0. They are the most likely place for a later run to miss.
 * A hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound (*Straubing-DRE interface*, section Throughput and latency).

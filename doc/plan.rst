@@ -727,3 +727,5 @@ The gate change has these parts:
 
 No register, clock cell or port is added, and no cell is removed or moved. The targets of the change, held as goals by its sign-off configuration, are at most 40 cells added, none removed or moved, and at most 120 nets routed again. The fill is taken out before the new cells are legalized and put back after routing, so the frozen check leaves fill cells out. The changed nets are routed again in a session of their own, and the release's own eco stage (threshold swaps) and finishing stage then run on the result, in the ECO's build folder.
 
+The route of the changed nets has not converged yet (run r16). The router cannot move the kept wires, which have no guides, and the changed nets' guides lead over tracks that those wires fill around the change. Routing the nets around the change as well (3,231 nets in a box of 35 x 16 um) misses the target of 120 nets by far and did not finish within the run. A route that holds the kept nets as fixed shapes while the global router, which then sees them, plans only the changed nets is the next step.
+

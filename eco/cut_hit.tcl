@@ -190,15 +190,24 @@ set cut_counted [add_gate AND2x2_ASAP7_75t_L cut_counted [list A $hit_cut B $res
 
 # Count the cause 4 event's word
 # An incrementer after the count's next value adds one while a hit cuts.
-set carry $cut_counted
+# The upper bits of the next value come last, so bits 3 and 4 each pass one
+# AND gate and the sum's XOR.
+set next_bits {}
+for {set bit 0} {$bit < 6} {incr bit} {
+  lappend next_bits [[[dict get $registers u_event.reserved\[$bit\]] findITerm D] getNet]
+}
+lassign $next_bits next_0 next_1 next_2 next_3 next_4
+set low_carry [add_gate AND4x2_ASAP7_75t_L carry_3 [list A $cut_counted B $next_0 C $next_1 D $next_2]]
+set carries [list $cut_counted \
+  [add_gate AND2x2_ASAP7_75t_L carry_1 [list A $cut_counted B $next_0]] \
+  [add_gate AND3x2_ASAP7_75t_L carry_2 [list A $cut_counted B $next_0 C $next_1]] \
+  $low_carry \
+  [add_gate AND2x2_ASAP7_75t_L carry_4 [list A $low_carry B $next_3]] \
+  [add_gate AND3x2_ASAP7_75t_L carry_5 [list A $low_carry B $next_3 C $next_4]]]
 for {set bit 0} {$bit < 6} {incr bit} {
   set iterm [[dict get $registers u_event.reserved\[$bit\]] findITerm D]
-  set next [$iterm getNet]
   $iterm disconnect
-  $iterm connect [add_gate XOR2x1_ASAP7_75t_L count_$bit [list A $next B $carry]]
-  if {$bit < 5} {
-    set carry [add_gate AND2x2_ASAP7_75t_L carry_$bit [list A $next B $carry]]
-  }
+  $iterm connect [add_gate XOR2x2_ASAP7_75t_L count_$bit [list A [lindex $next_bits $bit] B [lindex $carries $bit]]]
 }
 
 # Turn the empty slot at READ into the cause 4 event

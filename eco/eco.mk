@@ -46,7 +46,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth
 	cp $(ECO_BUILD)/synth/results/asap7/dre/base/1_2_yosys.v $@
 
 # Gate change, legalization and global route on release 1.0's final database
-$(eval $(call eco_stamp,change,$(DRE_BUILD)/6_final.odb $(DRE_BUILD)/6_final.spef eco/change.tcl eco/cut_hit.tcl \
+$(eval $(call eco_stamp,change,$(DRE_BUILD)/6_route.odb $(DRE_BUILD)/6_final.odb $(DRE_BUILD)/6_final.spef eco/change.tcl eco/cut_hit.tcl \
   flow/eco_common.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_final.odb))
 eco-change: $(ECO_BUILD)/6_change.odb
 

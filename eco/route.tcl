@@ -81,7 +81,7 @@ if {[file exists $pin_file]} {
 }
 for {set attempt 1} {$to_route > 0 && $attempt <= 8} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports_dir/6_route_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports_dir/6_route_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
   set text [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -103,6 +103,22 @@ for {set attempt 1} {$to_route > 0 && $attempt <= 8} {incr attempt} {
 }
 puts "eco: [llength $rerouted] kept nets routed again after DRT-1231: $rerouted"
 report_stage_usage 6_route_detailed
+
+# Give back the flavours that the change stage took off for routing
+set swap_file $reports_dir/6_change_swaps.txt
+if {[file exists $swap_file]} {
+  set file [open $swap_file]
+  set swapped 0
+  while {[gets $file line] >= 0} {
+    lassign $line name master
+    if {![[$block findInst $name] swapMaster [[ord::get_db] findMaster $master]]} {
+      error "eco: $name cannot take its final master $master back"
+    }
+    incr swapped
+  }
+  close $file
+  puts "eco: $swapped cells have their final flavours again"
+}
 
 # Fail on any net left without wires
 check_antennas -report_file $reports_dir/6_route_antennas.txt

@@ -151,3 +151,12 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0
      - 0 by the router after nine iterations (27,347 after the first), 137 min at 11 threads, 33.7 GB
      - 26,329 um2 with macros (58.6% utilization), 61,820 cells
+   * - r16
+     - release 1.1 ECO on run r15's final database: sources signed off (bench, coverage, mutants), gate change of 32 cells passed equiv; detailed route of the change not converged in five attempts (see the record)
+     - +15.0 at placement for the new paths (flow session, estimates)
+     -
+     -
+     - 0
+     - 420 with the 57 changed nets; 796 halfway through the second iteration with 3,231 nets
+     - 32 cells added
+

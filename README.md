@@ -4,14 +4,16 @@ Straubing-DRE is the rule dependency resolver of an application-identification p
 
 ![Routed layout of release 1.0 before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge (drawn from run r14e, whose layout run r15 repeats)](runs/img/r14e_eco.png)
 
-**Release 1.0 is commit 107c278, signed off at the level `dre`.** Run r15, one `make signoff SIGNOFF_FLAGS=--record` of that commit from an empty build folder, took the RTL through synthesis, placement, the clock trees, global and detailed routing (no router violations), the eco stage, fill and GDS in one go, and gave **SIGNOFF PASS dre: 28 passed**. The project's own checks passed on its final database, and `signoff run signoff/dre.toml --release` on that database gave SIGNOFF PASS (29 passed, the record check comparing 19 figures). Its netlist, parasitics, views and sign-off figures are those of run r14e, the first database signed off, since the flow is deterministic at a fixed thread count and only documents and run records changed between the two commits. The one item of `signoff/pending` is the project's own: a hit that cuts a configuration packet short transfers its last event word at edge 11 (`latency_cut_packet`). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+**Release 1.0 is commit 107c278, signed off at the level `dre`.** Run r15, one `make signoff SIGNOFF_FLAGS=--record` of that commit from an empty build folder, took the RTL through synthesis, placement, the clock trees, global and detailed routing (no router violations), the eco stage, fill and GDS in one go, and gave **SIGNOFF PASS dre: 28 passed**. The project's own checks passed on its final database, and `signoff run signoff/dre.toml --release` on that database gave SIGNOFF PASS (29 passed, the record check comparing 19 figures). Its netlist, parasitics, views and sign-off figures are those of run r14e, the first database signed off, since the flow is deterministic at a fixed thread count and only documents and run records changed between the two commits. Release 1.0's one open item in `signoff/pending` is the project's own: a hit that cuts a configuration packet short transfers its last event word at edge 11 (`latency_cut_packet`). It stays buildable exactly as signed off.
+
+**Release 1.1 is not signed off yet.** It closes `latency_cut_packet` as an ECO on release 1.0's final database: a hit that cuts a packet short is decoded at once, and its cause 4 event rides the empty slot ahead of it. Its RTL and testbench are patches in `eco/`, and the patched sources pass sign-off's bench, coverage (100% of lines, 99.64% of branches) and mutants (30 of 30, 20 of 20), with the patched `+test=config` asserting the cutting hit's words at edges 7 to 10 (run r16). Its hand-written gate change of 32 cells passed sign-off's equiv against the synthesis of the patched copy. Its detailed route has not converged in five attempts, so the ECO has no routed database and no sign-off (`release_1_1_route` in `signoff/pending`, runs/r16_eco.rst). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +4.6 ps in func and mbist (port path `hit_data[7]` into `u_config.hash_bucket[4]`); +117.1 ps at TT, +177.1 ps at FF | r15 sign-off, 107c278 (RTL 2d3b47e) |
 | Hold at FF | WNS >= 0 | +1.1 ps (+4.6 ps at TT, +3.6 ps at SS), every mode | r15 sign-off |
 | Throughput, peak workload | 100% | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer | `+test=workload`, r15 sign-off and the release RTL |
-| Hit-to-event latency | 10 cycles at most | 7 in the workload, transfer to transfer; 7 to 10 when a bucket and its chained bucket all fire; 11 for a four-word hit that cuts a configuration packet short (open, `latency_cut_packet`) | `+test=workload`, `+test=chain`, `+test=config`, the release RTL |
+| Hit-to-event latency | 10 cycles at most | 7 in the workload, transfer to transfer; 7 to 10 when a bucket and its chained bucket all fire; 11 for a four-word hit that cuts a configuration packet short (open in release 1.0, `latency_cut_packet`), 7 to 10 in release 1.1's RTL | `+test=workload`, `+test=chain`, `+test=config`, the release RTL; the patched `+test=config` on release 1.1's RTL (run r16, not routed) |
 | SLVT share | 35% of instances at most | 5.54% of the final database's standard cells (scripts/vt_share.tcl) | r15 final |
 | Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.113% on VDD, 1.380% on VSS at the workload's power (1.39% and 1.73% scaled to 1.25 x; sign-off ir, bumps only, estimate) | r15 sign-off |
 | Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.52 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) | r15 sign-off |
@@ -31,14 +33,16 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 
 | Command | What it does |
 |---|---|
-| `make test` | Builds the testbench with Verilator and runs its thirteen runs (the test command) |
+| `make test` | Builds the testbench with Verilator and runs its thirteen runs on release 1.0's sources (the test command) |
+| `make eco-test` | The same thirteen runs on release 1.1's sources, the copy that `eco/apply.sh` writes into `build/eco/` by applying `eco/rtl.patch` and `eco/tb.patch` |
 | `make place` | Synthesis, floorplan, power grid, scan insertion and placement into `build/dre/` |
-| `make ci` | What CI runs after `make test`: sign-off of the sources and mutants, the flow through placement, the early sign-off and the floorplan check |
+| `make ci` | What CI runs after `make test`: sign-off of both releases' sources and mutants beside the flow through placement, the early sign-off and the floorplan check |
 | `make route` | The clock trees, global routing and detailed routing; `DRT_END_ITER=N` stops the router after N iterations for a first look at a dirty layout |
 | `make eco` | Threshold swaps on the route stage's parasitics: the drivers of clock nets with slow clock pins and the cells of failing setup paths at SS to SLVT, the cells of short hold paths at FF one flavour slower, clock buffers on the branches of the hold misses left and of register and SRAM setup paths under 5 ps, and the drivers of slew and capacitance misses to SLVT. These swaps keep every routed wire, and the stage fails if one moved a pin |
-| `make hold` | A trial stage outside the flow: repairs the remaining slew misses and hold at SS, TT and FF on the eco stage's parasitics, legalizes the new cells and routes only the changed nets again. Its route did not converge on run r11, so `make signoff` does not run it |
-| `make signoff` | The whole flow to GDS, the whole sign-off run and the project's own checks |
-| `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script; `make views-selftest` then shows that each read-back refuses a damaged view |
+| `make eco-finish` | Release 1.1 into `build/dre_eco/`: the gate change of `eco/cut_hit.tcl` on release 1.0's final database, legalization of the new cells and global route (`eco/change.tcl`), detailed route of the changed nets (`eco/route.tcl`), then the release's own eco, fill and GDS stages |
+| `make signoff` | Release 1.0's whole flow to GDS, its sign-off and the project's own checks |
+| `make signoff-eco` | Release 1.1's ECO chain, its sign-off (`signoff/dre_eco.toml`) and the own checks on its database; its detailed route has not converged yet (run r16) |
+| `make views` | The hand-off views of release 1.0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script, or of release 1.1 with `RELEASE=1.1` once it routes; `make views-selftest` then shows that each read-back refuses a damaged view |
 
 The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r15's final database, `make signoff SIGNOFF_FLAGS=--record`), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
 
