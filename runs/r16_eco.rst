@@ -81,8 +81,8 @@ Release 1.0's final database has its fill taken out, the 32 cells legalized arou
      - stopped in the second iteration
    * - 5: as 4, with every net but the clock nets that has a wire on M1 to M4 in the box of the changed pins and 1 um around (35 x 16 um)
      - 3,231
-     - 11,041, then 796 halfway through the second iteration
-     - stopped at the end of the session, still converging
+     - 11,041, 874, 567, then 535 at 40% of the fourth iteration
+     - stopped at the end of the session, still converging slowly
 
 The first iteration's report of attempt 2 (1,379 violations: 457 metal spacing, 413 shorts, 246 end-of-line keep-outs, 134 rechecks, 64 cut spacings) showed two kinds. About half lay in the 35 x 16 um around the change, nearly all shorts between changed and kept wires on M2 to M4. The kept nets have no guide, so the router can only move the changed nets, and their guides lead over tracks that kept wires fill. The rest lay across the die between clock nets of the event queue and context entries and the rails, around clock buffers that release 1.0's eco stage had swapped from LVT to SLVT or RVT after routing. The router reads those swapped cells' views as too close to the wires that it had routed around their LVT views. Sign-off's routing and drc checks passed on that layout in run r15, so these are differences of the views only. Attempt 3 therefore gives the 2,870 swapped cells their routed flavours for the route and the final ones after it. Neither attempt 3 nor the wider guides of attempt 4 changed the violations around the change, so attempt 5 lets the router move the wires there too.
 

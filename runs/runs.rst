@@ -157,6 +157,6 @@ Each run that decided something has a record beside this table. Slack is in ps a
      -
      -
      - 0
-     - 420 with the 57 changed nets; 796 halfway through the second iteration with 3,231 nets
+     - 420 with the 57 changed nets; 567 after three iterations with 3,231 nets
      - 32 cells added
 
