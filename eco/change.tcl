@@ -111,56 +111,52 @@ foreach net [$block getNets] {
 puts "eco: [llength $changed] nets changed and are routed again"
 set pin_changed $changed
 
-# Route the wires around the change again as well
-# The router cannot move a kept net, which has no guide. Routes of run r16
-# that kept every other wire stopped at 420 to 1,379 violations, mostly
-# shorts between changed and kept wires on M2 to M4 around the change. Every
-# net with a wire on M1 to M4 inside the box of the changed nets' pins, with
-# 1 um around it, is therefore routed again in its global route guides.
-# Clock nets keep their wires, so that the trees stay as signed off.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set region_x0 [[$block getDieArea] xMax]
-set region_y0 [[$block getDieArea] yMax]
-set region_x1 0
-set region_y1 0
-foreach name $changed {
-  foreach iterm [[$block findNet $name] getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set region_x0 [expr {min($region_x0, [$box xMin] - $dbu)}]
-    set region_y0 [expr {min($region_y0, [$box yMin] - $dbu)}]
-    set region_x1 [expr {max($region_x1, [$box xMax] + $dbu)}]
-    set region_y1 [expr {max($region_y1, [$box yMax] + $dbu)}]
-  }
-}
-puts [format "eco: change region %.3f %.3f to %.3f %.3f um" [expr {$region_x0 / double($dbu)}] \
-  [expr {$region_y0 / double($dbu)}] [expr {$region_x1 / double($dbu)}] [expr {$region_y1 / double($dbu)}]]
+# Route again the kept nets whose wires lie over a new cell
+# A new cell takes sites that fill held, and kept wires on M1, V1 and M2 over
+# it short its pins or take the M2 tracks that reach them. Those nets lose
+# their wires and are routed again with the changed nets. Every other wire,
+# the clock trees' included, stays as release 1.0 routed it.
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-set around 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set inside 0
-  $path_iterator begin $wire
-  while {!$inside && [$path_iterator getNextPath $path]} {
+set cell_boxes {}
+foreach inst $eco_cells {
+  lappend cell_boxes [$inst getBBox]
+}
+proc over_new_cell {net} {
+  global path_iterator path path_shape cell_boxes
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
     while {[$path_iterator getNextShape $path_shape]} {
-      if {[[$path_shape cget -layer] getName] ni {M1 M2 M3 M4}} continue
+      if {[[$path_shape cget -layer] getName] ni {M1 V1 M2}} continue
       set shape [$path_shape cget -shape]
-      if {[$shape xMax] > $region_x0 && [$shape xMin] < $region_x1 && [$shape yMax] > $region_y0 \
-          && [$shape yMin] < $region_y1} {
-        set inside 1
-        break
+      foreach box $cell_boxes {
+        if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin] \
+            && [$shape yMin] < [$box yMax]} {
+          return 1
+        }
       }
     }
   }
-  if {$inside} {
-    odb::dbWire_destroy $wire
+  return 0
+}
+set over 0
+set clock_over {}
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[over_new_cell $net]} {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_over [$net getName]
+    }
+    odb::dbWire_destroy [$net getWire]
     lappend changed [$net getName]
-    incr around
+    incr over
   }
 }
-puts "eco: $around nets around the change are routed again, [llength $changed] in all"
+puts "eco: $over kept nets over the new cells are routed again, [llength $changed] in all"
+if {[llength $clock_over]} {
+  puts "eco: clock nets routed again: $clock_over"
+}
 set file [open $reports_dir/6_change_nets.txt w]
 puts $file [join [lsort $changed] \n]
 close $file
@@ -202,45 +198,9 @@ foreach inst [$block getInsts] {
 close $swaps
 puts "eco: $swapped cells take the flavour of release 1.0's route stage"
 
-# Guides for every net. The routing stage keeps those of the changed nets
-# only, and gives one back to a kept net if the router needs it.
-set_routing_adjustments
-global_route -congestion_iterations 30 -congestion_report_file $reports_dir/6_change_congestion.rpt
-
-# Widen the guides of the changed nets
-# The kept nets have no guides, so the router cannot move them, and the
-# global router's guides for the changed nets pass over tracks that kept
-# wires fill. Three routes of run r16 stopped at 420 to 1,379 violations,
-# mostly shorts between changed and kept wires on M2 to M4 around the
-# change. Each changed net may therefore use every routing layer over the
-# box of its pins and 3 um around it.
-set tech [ord::get_db_tech]
-set die [$block getDieArea]
-set margin [expr {3 * [$tech getDbUnitsPerMicron]}]
-foreach name $pin_changed {
-  set net [$block findNet $name]
-  set x0 [$die xMax]
-  set y0 [$die yMax]
-  set x1 0
-  set y1 0
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-  if {$x1 == 0} continue
-  set box [odb::new_Rect [expr {max(0, $x0 - $margin)}] [expr {max(0, $y0 - $margin)}] \
-    [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]]
-  $net clearGuides
-  # Each guide names the layer that it reaches by a via, as the global
-  # router's own guides do
-  foreach {layer up} {M1 M2 M2 M3 M3 M4 M4 M5 M5 M6 M6 M7 M7 M7} {
-    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $up] $box 0
-  }
-}
-puts "eco: guides of [llength $pin_changed] changed nets widened"
+# The route stage reads the DEF in a session of its own, where every kept
+# wire is held as a fixed shape
 check_supplies
 write_db $build_dir/6_change.odb
+write_def $build_dir/6_change.def
 report_stage_usage 6_change

@@ -11,6 +11,11 @@ ECO_ROUTE_RUN = BUILD_DIR=$(ECO_BUILD) FLOW_THREADS=$(ROUTE_THREADS) QT_QPA_PLAT
 
 .PHONY: eco-source eco-test eco-synth eco-change eco-route eco-finish eco-quick eco-own-checks eco-picture
 
+# The finishing stages run the release's own rules in a sub-make whose
+# DRE_BUILD is the ECO's folder. The ECO's rules stay out of that make, or
+# they would name the same files.
+ifneq ($(abspath $(DRE_BUILD)),$(abspath $(ECO_BUILD)))
+
 # Rewrite a stage's stamp only when the content of its inputs changes. The
 # inputs may be globs that the shell expands, for files that an earlier stage
 # writes.
@@ -54,13 +59,20 @@ $(ECO_BUILD)/6_change.odb: $(ECO_STAMPS)/change
 	mkdir -p $(ECO_LOGS)
 	$(ECO_RUN) -log $(ECO_LOGS)/6_change.log eco/change.tcl
 
-# Detailed route of the changed nets
-$(eval $(call eco_stamp,route,$(ECO_BUILD)/6_change.odb eco/route.tcl $(FLOW_COMMON),$(ECO_BUILD)/6_change.odb))
+# Route of the changed nets among the kept wires, held as fixed shapes in a
+# session from the DEF, and the splice of their wires into the database
+$(eval $(call eco_stamp,route,$(ECO_BUILD)/6_change.odb $(ECO_BUILD)/6_change.def $(ECO_BUILD)/reports/6_change_nets.txt \
+  eco/route.tcl eco/splice.tcl eco/wires.tcl $(FLOW_COMMON),$(ECO_BUILD)/6_change.odb))
 eco-route: $(ECO_BUILD)/6_route.odb
 
 $(ECO_BUILD)/6_route.odb: $(ECO_STAMPS)/route
 	mkdir -p $(ECO_LOGS)
-	$(ECO_ROUTE_RUN) -log $(ECO_LOGS)/6_route.log eco/route.tcl
+	rm -f $(ECO_BUILD)/6_route_wires.txt
+	for round in 1 2 3 4; do \
+	  ECO_ROUTE_ROUND=$$round $(ECO_ROUTE_RUN) -log $(ECO_LOGS)/6_route_$$round.log eco/route.tcl; \
+	  status=$$?; [ $$status -eq 3 ] || break; \
+	done; [ $$status -eq 0 ]
+	$(ECO_RUN) -log $(ECO_LOGS)/6_splice.log eco/splice.tcl
 
 # Threshold swaps, fill, GDS and timing by the release's own stages
 eco-finish: $(ECO_BUILD)/6_route.odb
@@ -82,3 +94,5 @@ eco-own-checks:
 eco-picture: $(ECO_BUILD)/6_final.gds
 	BUILD_DIR=$(ECO_BUILD) PICTURE_DIR=$(ECO_BUILD)/reports QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash eco/picture.tcl
+
+endif
