@@ -725,7 +725,7 @@ The gate change has these parts:
 - the cut signal itself, from the HASH registers, which turns the empty slot at READ into the cause 4 event (the kind and the cause bits of the READ registers), adds one to the reservation count through an incrementer after its next value, and gates admission with a count of 23 or less;
 - the header select of the slot word's bits 57:0, which also takes the header while the decode state is PACKET_LOW.
 
-No register, clock cell or port is added, and no cell is removed or moved. The targets of the change, held as goals by its sign-off configuration, are at most 40 cells added, none removed or moved, and at most 120 nets routed again. The fill is taken out before the new cells are legalized and put back after routing, so the frozen check leaves fill cells out.
+No register, clock cell or port is added, and no cell is removed or moved. The targets of the change, held as goals by its sign-off configuration, are at most 40 cells added, none removed or moved, and at most 120 nets routed again. The fill is taken out before the new cells are legalized and put back after routing. Sign-off's frozen check does not count fill cells as changed, so its configuration lists no exception for them (run r17).
 
 The changed nets are routed in a session of their own that reads the change stage's DEF and holds every other wire as special wiring (eco/route.tcl). The global router then sees those wires as blockages, and the detailed router can neither move nor rip them up. Kept nets with a wire on M1, V1 or M2 over a new cell lose it and are routed with the changed nets, since such a wire shorts the new cell's pins or takes the tracks that reach them. Where the router leaves a violation against a held net, that net is freed and the route starts again, up to four rounds. The routed wires are written into the change stage's database and read back step by step (eco/splice.tcl), and the release's own eco stage (threshold swaps) and finishing stage then run on the result, in the ECO's build folder.
 

@@ -68,7 +68,7 @@ eco-route: $(ECO_BUILD)/6_route.odb
 $(ECO_BUILD)/6_route.odb: $(ECO_STAMPS)/route
 	mkdir -p $(ECO_LOGS)
 	rm -f $(ECO_BUILD)/6_route_wires.txt
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5; do \
 	  ECO_ROUTE_ROUND=$$round $(ECO_ROUTE_RUN) -log $(ECO_LOGS)/6_route_$$round.log eco/route.tcl; \
 	  status=$$?; [ $$status -eq 3 ] || break; \
 	done; [ $$status -eq 0 ]

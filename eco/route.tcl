@@ -39,25 +39,32 @@ foreach name $to_route {
   dict set route_set $name 1
 }
 
-# Held nets that an earlier round of this database freed, to be routed as
-# well. The file keeps the DEF's checksum with each name, so that a changed
-# DEF starts again from the change stage's list.
+# What earlier rounds on this DEF decided: held nets to show to the router as
+# ordinary wires, and held nets to free and route again. The file keeps the
+# DEF's checksum with each name, so that a changed DEF starts again from the
+# change stage's list.
 set checksum [lindex [exec sha1sum $build_dir/6_change.def] 0]
-set freed_file $reports_dir/6_route_freed.txt
+set rounds_file $reports_dir/6_route_rounds.txt
 set freed {}
-if {[file exists $freed_file]} {
-  set file [open $freed_file]
+set shown [dict create]
+if {[file exists $rounds_file]} {
+  set file [open $rounds_file]
   while {[gets $file line] >= 0} {
-    lassign $line sum name
+    lassign $line sum kind name
     if {$sum ne $checksum || [dict exists $route_set $name]} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "eco: freed net $name is not in the DEF"
+      error "eco: net $name of an earlier round is not in the DEF"
+    }
+    if {$kind eq "show"} {
+      dict set shown $name 1
+      continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     dict set route_set $name 1
+    dict unset shown $name
     lappend to_route $name
     lappend freed $name
   }
@@ -66,6 +73,7 @@ if {[file exists $freed_file]} {
 
 # Hold every other wire as special wiring
 set held 0
+set held_steps [dict create]
 set shapes 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $route_set [$net getName]]} continue
@@ -77,7 +85,9 @@ foreach net [$block getNets] {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape [wire_shapes $tech $block [wire_steps $wire]] {
+  set steps [wire_steps $wire]
+  dict set held_steps [$net getName] $steps
+  foreach shape [wire_shapes $tech $block $steps] {
     switch -- [lindex $shape 0] {
       tech_via {
         odb::dbSBox_create $swire [$tech findVia [lindex $shape 1]] [lindex $shape 2] [lindex $shape 3] NONE
@@ -99,16 +109,19 @@ foreach net [$block getNets] {
 puts "eco: $held nets held with $shapes shapes, [llength $to_route] nets to route"
 report_stage_usage 6_route_hold
 
-# Route the listed nets. Where the router leaves a violation against a held
-# net, which it cannot move, the session frees that net for the next round
-# and ends with exit code 3, and make starts the route again, up to four
-# rounds in all. ECO_ROUTE_ROUND names the round. The first route of run
-# r16's sixth attempt kept seven violations, all between one routed and one
-# held net on M2, from its third iteration to its 20th, so rounds before the
-# last stop after 12 iterations. A second global route in the same session
-# left a freed net's pin outside its guides (DRT-0218), hence the new
-# session.
-set round 4
+# Route the listed nets in rounds, each a session of its own, up to five.
+# ECO_ROUTE_ROUND names the round. A held net that a violation of a routed
+# net names is shown to the router as ordinary wires in the next round: the
+# router does not move a net without guides, and it holds its wires to every
+# rule against such a net, which it does not against special wiring. A shown
+# net that a violation still names is freed and routed in the next round.
+# The session then ends with exit code 3, and make starts the next round.
+# Rounds before the last stop after 12 iterations: the first route of run
+# r16's sixth attempt kept seven violations from its third iteration to its
+# 20th. A second global route in one session left a freed net's pin outside
+# its guides (DRT-0218), hence a session for each round.
+set last_round 5
+set round $last_round
 if {[info exists ::env(ECO_ROUTE_ROUND)]} {
   set round $::env(ECO_ROUTE_ROUND)
 }
@@ -116,7 +129,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_routing_adjustments
 global_route -congestion_iterations 30 -congestion_report_file $reports_dir/6_route_congestion.rpt
 report_stage_usage 6_route_global
-set limit [expr {$round < 4 ? {-droute_end_iter 12} : {}}]
+
+# Shown nets get their wires back as ordinary wires without guides, once the
+# global router has seen them as blockages
+dict for {name value} $shown {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $net clearGuides
+  write_wire $net [dict get $held_steps $name]
+}
+puts "eco: [dict size $shown] held nets shown to the router as ordinary wires"
+set limit [expr {$round < $last_round ? {-droute_end_iter 12} : {}}]
 detailed_route -output_drc $reports_dir/6_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$limit
 report_stage_usage 6_route_detailed
 if {![file exists $reports_dir/6_route_drc.rpt]} {
@@ -125,29 +151,189 @@ if {![file exists $reports_dir/6_route_drc.rpt]} {
 set file [open $reports_dir/6_route_drc.rpt]
 set text [read $file]
 close $file
-set violations [regexp -all -line {^\s*violation type:} $text]
+# Violations that name a routed net count. Those between two kept nets lie
+# between wires that release 1.0 routed and signed off, and that no round
+# moves: the router reads some of them only because one side is special
+# wiring (seen as end-of-line keep-outs between held and shown nets).
+set violations 0
+set kept_only 0
+set to_show {}
+set to_free {}
+foreach {match srcs} [regexp -all -inline {violation type:[^\n]*\n\s*srcs:([^\n]*)} $text] {
+  set nets {}
+  foreach {net_match name} [regexp -all -inline {net:(\S+)} $srcs] {
+    lappend nets $name
+  }
+  set routed 0
+  foreach name $nets {
+    if {[dict exists $route_set $name]} {
+      set routed 1
+    }
+  }
+  if {!$routed} {
+    incr kept_only
+    continue
+  }
+  incr violations
+  foreach name $nets {
+    if {[dict exists $route_set $name]} continue
+    if {[dict exists $shown $name]} {
+      lappend to_free $name
+    } else {
+      lappend to_show $name
+    }
+  }
+}
+puts "eco: round $round of routing ends with $violations router violations of routed nets and $kept_only between kept nets"
+
+# Corner spacing between routed and held wires
+# The router does not hold its wires to the corner spacing of M1 to M3
+# against special wiring: the first route of run r17 was clean for the
+# router, and sign-off's routing and drc checks found 58 corner-to-corner
+# spacings under 20 nm on M2 and M3, each between a routed and a held net.
+# Every pair of a routed and a held rectangle on those layers that lie
+# diagonally apart, with both facing corners convex, is counted here as a
+# violation against the held net when the larger of the two gaps is under
+# the rule's spacing (the rule has no CORNERTOCORNER keyword, so the gap is
+# not measured along the diagonal). A corner is convex when no other shape
+# of the same net on the layer covers any of the three unit squares outside
+# it. On the first route, sign-off found 58 pairs. M1 carries the cells'
+# pins, which this check does not read, and sign-off found none there.
+set corner_rule {M2 20 M3 20}
+proc convex_corner {x y dx dy rects} {
+  # Unit squares outside the corner (x, y), which faces (dx, dy), by their
+  # centres in half units
+  set x2 [expr {2 * $x}]
+  set y2 [expr {2 * $y}]
+  foreach {px py} [list [expr {$x2 + $dx}] [expr {$y2 - $dy}] [expr {$x2 - $dx}] [expr {$y2 + $dy}] \
+      [expr {$x2 + $dx}] [expr {$y2 + $dy}]] {
+    foreach rect $rects {
+      lassign $rect layer x0 y0 x1 y1
+      if {2 * $x0 < $px && $px < 2 * $x1 && 2 * $y0 < $py && $py < 2 * $y1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc layer_rects {steps} {
+  global tech block corner_rule
+  set rects {}
+  foreach shape [wire_shapes $tech $block $steps] {
+    lassign $shape kind
+    if {$kind in {via tech_via}} {
+      lassign $shape kind name x y
+      set via [expr {$kind eq "via" ? [$block findVia $name] : [$tech findVia $name]}]
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {![dict exists $corner_rule $layer]} continue
+        lappend rects [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } elseif {[dict exists $corner_rule $kind]} {
+      lappend rects $shape
+    }
+  }
+  return $rects
+}
+set bin 1000
+set routed_bins [dict create]
+set routed_rects [dict create]
+foreach name $to_route {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} continue
+  set rects [layer_rects [wire_steps $wire]]
+  dict set routed_rects $name $rects
+  foreach rect $rects {
+    lassign $rect layer x0 y0 x1 y1
+    for {set bx [expr {($x0 - 20) / $bin}]} {$bx <= ($x1 + 20) / $bin} {incr bx} {
+      for {set by [expr {($y0 - 20) / $bin}]} {$by <= ($y1 + 20) / $bin} {incr by} {
+        dict lappend routed_bins [list $layer $bx $by] [list $name $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+set corners {}
+dict for {name steps} $held_steps {
+  set held_rects [layer_rects $steps]
+  foreach rect $held_rects {
+    lassign $rect layer hx0 hy0 hx1 hy1
+    set spacing [dict get $corner_rule $layer]
+    set seen {}
+    for {set bx [expr {$hx0 / $bin}]} {$bx <= $hx1 / $bin} {incr bx} {
+      for {set by [expr {$hy0 / $bin}]} {$by <= $hy1 / $bin} {incr by} {
+        if {![dict exists $routed_bins [list $layer $bx $by]]} continue
+        foreach routed [dict get $routed_bins [list $layer $bx $by]] {
+          lassign $routed other x0 y0 x1 y1
+          set gap_x [expr {max($x0 - $hx1, $hx0 - $x1)}]
+          set gap_y [expr {max($y0 - $hy1, $hy0 - $y1)}]
+          if {$gap_x <= 0 || $gap_y <= 0 || max($gap_x, $gap_y) >= $spacing} continue
+          # The routed corner faces the held shape, and the held corner faces
+          # back
+          set dx [expr {$hx0 >= $x1 ? 1 : -1}]
+          set dy [expr {$hy0 >= $y1 ? 1 : -1}]
+          set same_layer {}
+          foreach other_rect [dict get $routed_rects $other] {
+            if {[lindex $other_rect 0] eq $layer} {
+              lappend same_layer $other_rect
+            }
+          }
+          set routed_convex [convex_corner [expr {$dx > 0 ? $x1 : $x0}] [expr {$dy > 0 ? $y1 : $y0}] $dx $dy \
+            $same_layer]
+          set same_layer {}
+          foreach other_rect $held_rects {
+            if {[lindex $other_rect 0] eq $layer} {
+              lappend same_layer $other_rect
+            }
+          }
+          if {!$routed_convex || ![convex_corner [expr {$dx > 0 ? $hx0 : $hx1}] [expr {$dy > 0 ? $hy0 : $hy1}] \
+              [expr {-$dx}] [expr {-$dy}] $same_layer]} continue
+          set corner [list $layer $other $name [expr {($gap_x == $x0 - $hx1 ? $hx1 : $hx0) / 1000.0}] \
+            [expr {($gap_y == $y0 - $hy1 ? $hy1 : $hy0) / 1000.0}]]
+          if {$corner ni $seen} {
+            lappend seen $corner
+            lappend corners $corner
+          }
+        }
+      }
+    }
+  }
+}
+set file [open $reports_dir/6_route_corners.txt w]
+foreach corner $corners {
+  puts $file [format "%s: %s and %s at %.3f %.3f um" {*}$corner]
+}
+close $file
+puts "eco: [llength $corners] corner spacings under the rule between routed and held wires"
+foreach corner $corners {
+  set name [lindex $corner 2]
+  if {[dict exists $shown $name]} {
+    lappend to_free $name
+  } else {
+    lappend to_show $name
+  }
+}
+incr violations [llength $corners]
 puts "eco: round $round of routing ends with $violations violations"
 set file [open $reports_dir/6_route_nets.txt w]
 puts $file [join [lsort $to_route] \n]
 close $file
 puts "eco: [llength $to_route] nets routed, of which [llength $freed] were freed: $freed"
-if {$violations > 0 && $round < 4} {
-  set to_free {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    if {![dict exists $route_set $name]} {
-      lappend to_free $name
-    }
+puts "eco: [dict size $shown] held nets shown: [dict keys $shown]"
+set to_show [lsort -unique $to_show]
+set to_free [lsort -unique $to_free]
+if {$violations > 0 && $round < $last_round && [llength $to_show] + [llength $to_free] > 0} {
+  set file [open $rounds_file a]
+  foreach name $to_show {
+    puts $file [list $checksum show $name]
   }
-  set to_free [lsort -unique $to_free]
-  if {[llength $to_free]} {
-    set file [open $freed_file a]
-    foreach name $to_free {
-      puts $file [list $checksum $name]
-    }
-    close $file
-    puts "eco: held nets freed for the next round: $to_free"
-    exit 3
+  foreach name $to_free {
+    puts $file [list $checksum free $name]
   }
+  close $file
+  puts "eco: held nets shown in the next round: $to_show"
+  puts "eco: shown nets freed in the next round: $to_free"
+  exit 3
 }
 
 # Write the routed nets' wires for the splice stage

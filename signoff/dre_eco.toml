@@ -19,8 +19,6 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "DECAP*"]
-reason = "fill is taken out before the new cells are legalized and put back after routing"
 
 # Size of the change, from the plan's ECO section
 [[goal]]
