@@ -192,13 +192,17 @@ puts "eco: round $round of routing ends with $violations router violations of ro
 # router, and sign-off's routing and drc checks found 58 corner-to-corner
 # spacings under 20 nm on M2 and M3, each between a routed and a held net.
 # Every pair of a routed and a held rectangle on those layers that lie
-# diagonally apart, with both facing corners convex, is counted here as a
+# diagonally apart, with either facing corner convex, is counted here as a
 # violation against the held net when the larger of the two gaps is under
 # the rule's spacing (the rule has no CORNERTOCORNER keyword, so the gap is
 # not measured along the diagonal). A corner is convex when no other shape
 # of the same net on the layer covers any of the three unit squares outside
-# it. On the first route, sign-off found 58 pairs. M1 carries the cells'
-# pins, which this check does not read, and sign-off found none there.
+# it. On the first route sign-off found 58 pairs. This check counted 102
+# pairs there, all 58 among them; with both corners required to be convex
+# it counted 42 and missed 16, and without the convexity test it counted
+# 143. A pair counted in excess only shows a held net to the router. M1
+# carries the cells' pins, which this check does not read, and sign-off
+# found none there.
 set corner_rule {M2 20 M3 20}
 proc convex_corner {x y dx dy rects} {
   # Unit squares outside the corner (x, y), which faces (dx, dy), by their
@@ -286,7 +290,7 @@ dict for {name steps} $held_steps {
               lappend same_layer $other_rect
             }
           }
-          if {!$routed_convex || ![convex_corner [expr {$dx > 0 ? $hx0 : $hx1}] [expr {$dy > 0 ? $hy0 : $hy1}] \
+          if {!$routed_convex && ![convex_corner [expr {$dx > 0 ? $hx0 : $hx1}] [expr {$dy > 0 ? $hy0 : $hy1}] \
               [expr {-$dx}] [expr {-$dy}] $same_layer]} continue
           set corner [list $layer $other $name [expr {($gap_x == $x0 - $hx1 ? $hx1 : $hx0) / 1000.0}] \
             [expr {($gap_y == $y0 - $hy1 ? $hy1 : $hy0) / 1000.0}]]
