@@ -200,9 +200,13 @@ puts "eco: round $round of routing ends with $violations router violations of ro
 # it. On the first route sign-off found 58 pairs. This check counted 102
 # pairs there, all 58 among them; with both corners required to be convex
 # it counted 42 and missed 16, and without the convexity test it counted
-# 143. A pair counted in excess only shows a held net to the router. M1
-# carries the cells' pins, which this check does not read, and sign-off
-# found none there.
+# 143. A pair counted in excess only shows a held net to the router. Shown
+# nets are left to the router, which holds routed wires to the rule against
+# them: in a trial route with 91 shown nets, the check with both corners
+# required to be convex found no pair against a shown net, while the check
+# here, wider, counted pairs that the router had accepted and freed their
+# nets for nothing. M1 carries the cells' pins, which this check does not
+# read, and sign-off found none there.
 set corner_rule {M2 20 M3 20}
 proc convex_corner {x y dx dy rects} {
   # Unit squares outside the corner (x, y), which faces (dx, dy), by their
@@ -259,6 +263,7 @@ foreach name $to_route {
 }
 set corners {}
 dict for {name steps} $held_steps {
+  if {[dict exists $shown $name]} continue
   set held_rects [layer_rects $steps]
   foreach rect $held_rects {
     lassign $rect layer hx0 hy0 hx1 hy1
@@ -308,14 +313,9 @@ foreach corner $corners {
   puts $file [format "%s: %s and %s at %.3f %.3f um" {*}$corner]
 }
 close $file
-puts "eco: [llength $corners] corner spacings under the rule between routed and held wires"
+puts "eco: [llength $corners] corner spacings under the rule between routed and special wires"
 foreach corner $corners {
-  set name [lindex $corner 2]
-  if {[dict exists $shown $name]} {
-    lappend to_free $name
-  } else {
-    lappend to_show $name
-  }
+  lappend to_show [lindex $corner 2]
 }
 incr violations [llength $corners]
 puts "eco: round $round of routing ends with $violations violations"
