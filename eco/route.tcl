@@ -143,7 +143,38 @@ dict for {name value} $shown {
 }
 puts "eco: [dict size $shown] held nets shown to the router as ordinary wires"
 set limit [expr {$round < $last_round ? {-droute_end_iter 12} : {}}]
-detailed_route -output_drc $reports_dir/6_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$limit
+# The router can stop with DRT-1231 on a pin of a shown net for which it
+# finds no access point (a scan enable net in run r17's third round). That
+# net is freed for the next round.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports_dir/6_route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+  {*}$limit} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set to_free {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: the router's pin $pin is not found"
+    }
+    set name [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
+    if {![dict exists $shown $name] || $round == $last_round} {
+      error "eco: detailed route failed on $pin of net $name: $message"
+    }
+    lappend to_free $name
+  }
+  if {![llength $to_free]} {
+    error "eco: detailed route failed: $message"
+  }
+  set file [open $rounds_file a]
+  foreach name [lsort -unique $to_free] {
+    puts $file [list $checksum free $name]
+  }
+  close $file
+  puts "eco: shown nets freed in the next round after DRT-1231: [lsort -unique $to_free]"
+  exit 3
+}
 report_stage_usage 6_route_detailed
 if {![file exists $reports_dir/6_route_drc.rpt]} {
   error "eco: the router wrote no violation report"
