@@ -44,15 +44,14 @@ ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory signoff-early check-floorplan
 
-# Whole sign-off from a clean checkout: release 1.0's flow to GDS, then its
-# sign-off beside release 1.1's ECO chain and the ECO's sign-off, each
-# followed by the project's own scripts on its final database.
-# SIGNOFF_FLAGS=--record and ECO_SIGNOFF_FLAGS=--record add the figures of
-# release 1.0 and 1.1 to runs/signoff.csv.
+# Whole sign-off of release 1.0 from a clean checkout, then the project's own
+# scripts. SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
+# Release 1.1's route does not sign off yet (signoff/pending), so its chain
+# and sign-off stay in signoff-eco, which can run beside signoff-release once
+# release 1.0's final database exists.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
-signoff: finish
-	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco
+signoff: signoff-release
 
 signoff-release: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/dre
@@ -65,11 +64,11 @@ signoff-eco: eco-finish $(ECO_BUILD)/1_synth.v $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory eco-own-checks
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode,
-# each read back, of release 1.1, or of release 1.0 with RELEASE=1.0. The
+# each read back, of release 1.0, or of release 1.1 with RELEASE=1.1. The
 # views take FLOW_THREADS sessions of one thread at a time. For the views of a
 # finished database without running the flow, treat the stream as up to date:
 # make views VIEWS_BUILD=DIR -o DIR/6_final.gds
-RELEASE ?= 1.1
+RELEASE ?= 1.0
 VIEWS_BUILD ?= $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(DRE_BUILD))
 VIEWS_DIR = $(VIEWS_BUILD)/views
 VIEW_MODES := func shift mbist

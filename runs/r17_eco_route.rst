@@ -1,0 +1,53 @@
+Run r17: the route of release 1.1's ECO among held wires
+=========================================================
+
+Run r17 routes the cut-packet ECO of run r16 (*Straubing-DRE plan*, section Release 1.1 ECO) on release 1.0's final database, the database of run r15. Its gate change, legalization and sources are those of run r16. What is new is the route: the changed nets are routed in a session of their own that holds every other wire, and their wires are spliced back into the database. The run used the make rules of eco/eco.mk, at 8 threads and 11 for routing.
+
+Route among held wires
+----------------------
+
+``eco/change.tcl`` takes the fill out, adds the 32 cells, legalizes them around the kept cells, takes the wires off the 57 nets whose pins changed and off the 65 kept nets that have a wire on M1, V1 or M2 over a new cell (four of them clock leaf nets), and writes the database and a DEF. ``eco/route.tcl`` reads the DEF and turns every other net, 63,088 of them, into a special net whose 1,646,721 shapes are special wires. The global router sees those wires as blockages and plans only the listed nets. The detailed router routes the listed nets and can neither move nor rip up special wiring. ``eco/splice.tcl`` writes the routed nets' wires into the change stage's database and reads each back.
+
+``eco/wires.tcl`` reads a wire as the decoder's steps and writes it again from them in another database. The decoder's rectangles cannot be read from Tcl, so their offsets come from the wire's data. Each read is checked against OpenROAD's path iterator, which draws every segment. On 4,000 nets of release 1.0's final database, every net's steps drew the iterator's segments exactly, and every wire written again read back with the same steps (a trial session, not part of the flow).
+
+The first route of this kind (the sixth attempt at the ECO's route) ended its first round at seven router violations between one routed net and one held net, ``_44046_``, on M2. With that net routed as well, 123 nets routed without a router violation in the second round, in 5.6 minutes, where run r16's attempts took 22 minutes a pass over the die. The splice, the release's eco stage (78 cells to SLVT, 33 one flavour slower for hold) and the finishing stage ran on the result. The flow's own timing read -27.1 ps of setup in func and mbist, on the hit port path that release 1.0's flow also reads at -26.9 ps, and +1.7 ps of hold.
+
+Sign-off of that first route (``signoff run signoff/dre_eco.toml``, not recorded) gave 25 passed and five failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack, corners, equiv, lvs, electrical, ir, power, bench, gatesim, mutants, coverage and the rest
+     - passed; setup +4.3 ps and hold +1.7 ps, as in release 1.0 within 0.3 ps; equiv against the synthesis of the patched copy
+   * - routing, drc
+     - 58 corner-to-corner spacings under 20 nm, 13 on M2 and 45 on M3 (drc: 9 and 40 in the windows that it draws), each between a routed net and a held net
+   * - frozen
+     - the except list (FILLER*, DECAP*) matched no change: sign-off does not count fill as changed, so the list left the configuration
+   * - goals
+     - ``nets_rerouted`` 121, over the plan's 120
+   * - record
+     - no row for dre_eco yet in runs/signoff.csv
+
+The router does not hold its wires to the corner spacing of M2 and M3 against special wiring. Three ways round that were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - every held net given its wires back, without guides, for the detailed router
+     - a pass over the die took 22 minutes again, with 410 violations at 30% of the first; stopped
+   * - the held nets that an own check of corner spacing names freed and routed in the next round
+     - 220 nets in the third round, 5 router violations and 249 corner spacings against new held neighbours; each round reached further out; stopped
+   * - the 4,683 held nets with a shape near a routed net's guide given their wires back without guides
+     - 1,466 violations after the first iteration, 1,167 at 70% of the second; stopped
+   * - the 91 held nets that the own check named shown to the router as ordinary wires without guides, the rest held
+     - no router violation of a routed net; the own check (both corners convex) found 10 pairs, none against a shown net; 145 router violations between held and shown nets, all between wires that release 1.0 routed
+
+The route stage therefore runs in rounds. A held net that a violation of a routed net names, by the router or by the own check, is shown to the router as ordinary wires without guides in the next round; a shown net that a router violation still names is freed and routed again. The router does not move a net without guides, and holds routed wires to every rule against it. Violations between two kept nets are reported apart and do not count: they lie between wires that release 1.0 routed and signed off, and the router reads some of them only because one side is special wiring.
+
+The own check counts a pair of a routed and a special rectangle on M2 or M3 that lie diagonally apart, closer than 20 nm in the larger gap, with either facing corner convex. On the first route it counted 102 pairs, all 58 of sign-off's among them; requiring both corners convex it counted 42 and missed 16, and without the convexity test it counted 143. The check was first also run against shown nets; in the second round of this run it counted 195 pairs where the router had left no violation of a routed net, and would have freed 60 shown nets, so shown nets were left to the router. The route's rounds file, with the 161 nets that those two rounds showed and without the 60 frees, was kept: a round's route does not depend on the check, and the change only stops it from freeing shown nets. ``make`` then started its rounds again from there, at round 1.
+
+RESULTS_PLACEHOLDER

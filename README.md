@@ -6,7 +6,7 @@ Straubing-DRE is the rule dependency resolver of an application-identification p
 
 **Release 1.0 is commit 107c278, signed off at the level `dre`.** Run r15, one `make signoff SIGNOFF_FLAGS=--record` of that commit from an empty build folder, took the RTL through synthesis, placement, the clock trees, global and detailed routing (no router violations), the eco stage, fill and GDS in one go, and gave **SIGNOFF PASS dre: 28 passed**. The project's own checks passed on its final database, and `signoff run signoff/dre.toml --release` on that database gave SIGNOFF PASS (29 passed, the record check comparing 19 figures). Its netlist, parasitics, views and sign-off figures are those of run r14e, the first database signed off, since the flow is deterministic at a fixed thread count and only documents and run records changed between the two commits. Release 1.0's one open item in `signoff/pending` is the project's own: a hit that cuts a configuration packet short transfers its last event word at edge 11 (`latency_cut_packet`). It stays buildable exactly as signed off.
 
-**Release 1.1 is not signed off yet.** It closes `latency_cut_packet` as an ECO on release 1.0's final database: a hit that cuts a packet short is decoded at once, and its cause 4 event rides the empty slot ahead of it. Its RTL and testbench are patches in `eco/`, and the patched sources pass sign-off's bench, coverage (100% of lines, 99.64% of branches) and mutants (30 of 30, 20 of 20), with the patched `+test=config` asserting the cutting hit's words at edges 7 to 10 (run r16). Its hand-written gate change of 32 cells passed sign-off's equiv against the synthesis of the patched copy. Its detailed route has not converged in five attempts, so the ECO has no routed database and no sign-off (`release_1_1_route` in `signoff/pending`, runs/r16_eco.rst). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+**Release 1.1 is not signed off yet.** It closes `latency_cut_packet` as an ECO on release 1.0's final database: a hit that cuts a packet short is decoded at once, and its cause 4 event rides the empty slot ahead of it. Its RTL and testbench are patches in `eco/`, and the patched sources pass sign-off's bench, coverage (100% of lines, 99.64% of branches) and mutants (30 of 30, 20 of 20), with the patched `+test=config` asserting the cutting hit's words at edges 7 to 10 (run r16). Its hand-written gate change of 32 cells passes sign-off's equiv against the synthesis of the patched copy. Its changed nets now route in a session that holds every other wire as special wiring (run r17): the first such route had no router violation, and its sign-off passed 25 checks, among them slack (setup +4.3 ps, hold +1.7 ps), equiv and lvs, but routing and drc found 58 corner spacings under 20 nm on M2 and M3 between routed and held wires, which the router does not check against special wiring, and 121 nets routed again against the plan's target of 120. The route now runs in rounds that show the held nets named by violations to the router as ordinary wires; those rounds had not ended when this was written (`release_1_1_route` and `dre_eco:goals:nets_rerouted` in `signoff/pending`, runs/r17_eco_route.rst). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -39,10 +39,10 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 | `make ci` | What CI runs after `make test`: sign-off of both releases' sources and mutants beside the flow through placement, the early sign-off and the floorplan check |
 | `make route` | The clock trees, global routing and detailed routing; `DRT_END_ITER=N` stops the router after N iterations for a first look at a dirty layout |
 | `make eco` | Threshold swaps on the route stage's parasitics: the drivers of clock nets with slow clock pins and the cells of failing setup paths at SS to SLVT, the cells of short hold paths at FF one flavour slower, clock buffers on the branches of the hold misses left and of register and SRAM setup paths under 5 ps, and the drivers of slew and capacitance misses to SLVT. These swaps keep every routed wire, and the stage fails if one moved a pin |
-| `make eco-finish` | Release 1.1 into `build/dre_eco/`: the gate change of `eco/cut_hit.tcl` on release 1.0's final database, legalization of the new cells and global route (`eco/change.tcl`), detailed route of the changed nets (`eco/route.tcl`), then the release's own eco, fill and GDS stages |
+| `make eco-finish` | Release 1.1 into `build/dre_eco/`: the gate change of `eco/cut_hit.tcl` on release 1.0's final database and legalization of the new cells (`eco/change.tcl`), the route of the changed nets in a session from the DEF that holds every other wire, in rounds (`eco/route.tcl`), the splice of their wires into the database (`eco/splice.tcl`), then the release's own eco, fill and GDS stages |
 | `make signoff` | Release 1.0's whole flow to GDS, its sign-off and the project's own checks |
-| `make signoff-eco` | Release 1.1's ECO chain, its sign-off (`signoff/dre_eco.toml`) and the own checks on its database; its detailed route has not converged yet (run r16) |
-| `make views` | The hand-off views of release 1.0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script, or of release 1.1 with `RELEASE=1.1` once it routes; `make views-selftest` then shows that each read-back refuses a damaged view |
+| `make signoff-eco` | Release 1.1's ECO chain, its sign-off (`signoff/dre_eco.toml`) and the own checks on its database; it does not sign off yet (run r17) |
+| `make views` | The hand-off views of release 1.0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script, or of release 1.1 with `RELEASE=1.1` once it signs off; `make views-selftest` then shows that each read-back refuses a damaged view |
 
 The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r15's final database, `make signoff SIGNOFF_FLAGS=--record`), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
 
