@@ -50,4 +50,74 @@ The route stage therefore runs in rounds. A held net that a violation of a route
 
 The own check counts a pair of a routed and a special rectangle on M2 or M3 that lie diagonally apart, closer than 20 nm in the larger gap, with either facing corner convex. On the first route it counted 102 pairs, all 58 of sign-off's among them; requiring both corners convex it counted 42 and missed 16, and without the convexity test it counted 143. The check was first also run against shown nets; in the second round of this run it counted 195 pairs where the router had left no violation of a routed net, and would have freed 60 shown nets, so shown nets were left to the router. The route's rounds file, with the 161 nets that those two rounds showed and without the 60 frees, was kept: a round's route does not depend on the check, and the change only stops it from freeing shown nets. ``make`` then started its rounds again from there, at round 1.
 
-RESULTS_PLACEHOLDER
+Rounds of the route
+-------------------
+
+``make signoff-eco`` ran the rounds on a clone of the repository whose release 1.0 build folder is a copy of run r15's. Every round routed its nets without a router violation of a routed net; the counts below are the own check's corner spacings against special wiring, and the router's violations between kept nets only, which do not count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Held nets shown
+     - Corner spacings counted
+     - Kept-net violations
+     - Next round
+   * - 1 and 2 of the first make, before the check left shown nets out
+     - 122
+     - 0, then 117
+     - 198, then 195 (against shown nets too)
+     - 184 in round 2
+     - 161 nets shown
+   * - 1 of the second make
+     - 122
+     - 161
+     - 29
+     - 219
+     - 18 more shown
+   * - 2
+     - 122
+     - 179
+     - 9
+     - 226
+     - 9 more shown
+   * - 3
+     - 122
+     - 188
+     - router stopped with DRT-1231 on ``u_candidate.read_word[48]$_DFFE_PP_/SE``, a pin of the shown scan enable net ``net4457``
+     -
+     - ``net4457`` freed
+   * - 1 of the third make
+     - 123
+     - 187
+     - 20
+     - 230
+     - 12 more shown
+   * - 2
+     - 123
+     - 199
+     - 9
+     - 239
+     - 5 more shown
+   * - 3
+     - 123
+     - 204
+     - 2
+     - 242
+     - 1 more shown
+   * - 4
+     - 123
+     - 205
+     - 0
+     - 242
+     - wires written
+
+The third make's first round started from the rounds file of the second with the free of ``net4457`` added by hand, as the stage's own DRT-1231 rule, committed before that make, writes it; the round that would have found it again was not run. A round took 9 to 12 minutes at 11 threads, of which about 3 minutes hold the nets and about 6 route them. The 123 routed nets are the 57 whose pins changed, the 65 kept nets with wires over the new cells and the scan enable net; ``_44046_``, which the first route had to free, is now only shown.
+
+The splice wrote the 123 nets' wires into the change stage's database and read each back. The release's eco stage, fill, GDS and the ECO's sign-off were still running at the stop, so this route has no sign-off yet, and its figures are not recorded.
+
+Not run
+-------
+
+The sign-off of the routed rounds' database, ``--release``, the ECO's views and own checks, the layout picture of the routed ECO and a whole ``make signoff`` of both releases from a clean checkout did not run. A clean ``make signoff-eco`` from an empty rounds file was not run either: the rounds above started from earlier rounds' files, as recorded.
