@@ -6,7 +6,7 @@ Straubing-DRE is the rule dependency resolver of an application-identification p
 
 **Release 1.0 is commit 107c278, signed off at the level `dre`.** Run r15, one `make signoff SIGNOFF_FLAGS=--record` of that commit from an empty build folder, took the RTL through synthesis, placement, the clock trees, global and detailed routing (no router violations), the eco stage, fill and GDS in one go, and gave **SIGNOFF PASS dre: 28 passed**. The project's own checks passed on its final database, and `signoff run signoff/dre.toml --release` on that database gave SIGNOFF PASS (29 passed, the record check comparing 19 figures). Its netlist, parasitics, views and sign-off figures are those of run r14e, the first database signed off, since the flow is deterministic at a fixed thread count and only documents and run records changed between the two commits. Release 1.0's one open item in `signoff/pending` is the project's own: a hit that cuts a configuration packet short transfers its last event word at edge 11 (`latency_cut_packet`). It stays buildable exactly as signed off.
 
-**Release 1.1 is not signed off yet.** It closes `latency_cut_packet` as an ECO on release 1.0's final database: a hit that cuts a packet short is decoded at once, and its cause 4 event rides the empty slot ahead of it. Its RTL and testbench are patches in `eco/`, and the patched sources pass sign-off's bench, coverage (100% of lines, 99.64% of branches) and mutants (30 of 30, 20 of 20), with the patched `+test=config` asserting the cutting hit's words at edges 7 to 10 (run r16). Its hand-written gate change of 32 cells passes sign-off's equiv against the synthesis of the patched copy. Its changed nets now route in a session that holds every other wire as special wiring (run r17): the first such route had no router violation, and its sign-off passed 25 checks, among them slack (setup +4.3 ps, hold +1.7 ps), equiv and lvs, but routing and drc found 58 corner spacings under 20 nm on M2 and M3 between routed and held wires, which the router does not check against special wiring, and 121 nets routed again against the plan's target of 120. The route now runs in rounds that show the held nets named by violations to the router as ordinary wires. In run r17 its fourth round ended with no router violation of a routed net and no corner spacing counted by the route's own check (123 nets routed, 205 held nets shown), but that route's eco stage, fill, GDS and sign-off had not finished at the end of the session (`release_1_1_route` and `dre_eco:goals:nets_rerouted` in `signoff/pending`, runs/r17_eco_route.rst). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+**Release 1.1 is not signed off yet.** It closes `latency_cut_packet` as an ECO on release 1.0's final database: a hit that cuts a packet short is decoded at once, and its cause 4 event rides the empty slot ahead of it. Its RTL and testbench are patches in `eco/`, and the patched sources pass sign-off's bench, coverage (100% of lines, 99.64% of branches) and mutants (30 of 30, 20 of 20), with the patched `+test=config` asserting the cutting hit's words at edges 7 to 10 (run r16). Its hand-written gate change of 32 cells passes sign-off's equiv against the synthesis of the patched copy. Its changed nets now route in a session that holds every other wire as special wiring (run r17): the first such route had no router violation, and its sign-off passed 25 checks, among them slack (setup +4.3 ps, hold +1.7 ps), equiv and lvs, but routing and drc found 58 corner spacings under 20 nm on M2 and M3 between routed and held wires, which the router does not check against special wiring, and 121 nets routed again against the plan's target of 120. The route now runs in rounds that show the held nets named by violations to the router as ordinary wires. In run r17 its fourth round ended with no router violation of a routed net and no corner spacing counted by the route's own check (123 nets routed, 205 held nets shown), but that route's eco stage, fill, GDS and sign-off had not finished when this was written (`release_1_1_route` and `dre_eco:goals:nets_rerouted` in `signoff/pending`, runs/r17_eco_route.rst). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
