@@ -44,20 +44,22 @@ ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory signoff-early check-floorplan
 
-# Whole sign-off of release 1.0 from a clean checkout, then the project's own
-# scripts. SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
-# Release 1.1's route does not sign off yet (signoff/pending), so its chain
-# and sign-off stay in signoff-eco, which can run beside signoff-release once
-# release 1.0's final database exists.
+# Whole sign-off from a clean checkout: release 1.0, then release 1.1's ECO on
+# release 1.0's final database, each with the project's own scripts on its
+# final database. Release 1.0's sign-off runs beside the ECO's stages, and -k
+# lets each chain run to its verdict when the other fails.
+# SIGNOFF_FLAGS=--record adds the figures of both to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?=
-signoff: signoff-release
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+signoff:
+	$(MAKE) --no-print-directory -k -j 2 signoff-release signoff-eco
 
+# Release 1.0 alone
 signoff-release: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/dre
 	$(MAKE) --no-print-directory own-checks
 
-# Sign-off of the ECO of release 1.1 on release 1.0's final database, with the
+# Release 1.1: the ECO on release 1.0's final database, its sign-off and the
 # project's own scripts
 signoff-eco: eco-finish $(ECO_BUILD)/1_synth.v $(ECO_SOURCE)/design.json
 	signoff run signoff/dre_eco.toml $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/dre_eco

@@ -43,13 +43,18 @@ foreach name $to_route {
 # ordinary wires, and held nets to free and route again. The file keeps the
 # DEF's checksum with each name, so that a changed DEF starts again from the
 # change stage's list.
+# eco/route_rounds.txt keeps the decisions of run r17's rounds on its DEF, so
+# that a rebuild that writes the same DEF needs one round; it is read before
+# the build's own file.
 set checksum [lindex [exec sha1sum $build_dir/6_change.def] 0]
 set rounds_file $reports_dir/6_route_rounds.txt
 set freed {}
 set shown [dict create]
-if {[file exists $rounds_file]} {
-  set file [open $rounds_file]
+foreach rounds_input [list eco/route_rounds.txt $rounds_file] {
+  if {![file exists $rounds_input]} continue
+  set file [open $rounds_input]
   while {[gets $file line] >= 0} {
+    if {[string index $line 0] eq "#"} continue
     lassign $line sum kind name
     if {$sum ne $checksum || [dict exists $route_set $name]} continue
     set net [$block findNet $name]
