@@ -112,28 +112,45 @@ puts "eco: [llength $changed] nets changed and are routed again"
 set pin_changed $changed
 
 # Route again the kept nets whose wires lie over a new cell
-# A new cell takes sites that fill held, and kept wires on M1, V1 and M2 over
-# it short its pins or take the M2 tracks that reach them. Those nets lose
-# their wires and are routed again with the changed nets. Every other wire,
-# the clock trees' included, stays as release 1.0 routed it.
+# A new cell takes sites that fill held. A kept wire on M1 or V1 over it would
+# short its pins, and one on M2 that crosses a signal pin's span in x takes a
+# track that reaches that pin. Those nets lose their wires and are routed
+# again with the changed nets. An M2 wire over the cell that crosses no pin's
+# span takes no such track and stays, held like every other wire, the clock
+# trees' included, as release 1.0 routed it. In run r17, 3 of 65 such nets
+# crossed no pin.
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set cell_boxes {}
 foreach inst $eco_cells {
-  lappend cell_boxes [$inst getBBox]
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    lappend spans [list [$pin_box xMin] [$pin_box xMax]]
+  }
+  lappend cell_boxes [list [$inst getBBox] $spans]
 }
 proc over_new_cell {net} {
   global path_iterator path path_shape cell_boxes
   $path_iterator begin [$net getWire]
   while {[$path_iterator getNextPath $path]} {
     while {[$path_iterator getNextShape $path_shape]} {
-      if {[[$path_shape cget -layer] getName] ni {M1 V1 M2}} continue
+      set layer [[$path_shape cget -layer] getName]
+      if {$layer ni {M1 V1 M2}} continue
       set shape [$path_shape cget -shape]
-      foreach box $cell_boxes {
-        if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin] \
-            && [$shape yMin] < [$box yMax]} {
+      foreach cell_box $cell_boxes {
+        lassign $cell_box box spans
+        if {!([$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin] \
+            && [$shape yMin] < [$box yMax])} continue
+        if {$layer ne "M2"} {
           return 1
+        }
+        foreach span $spans {
+          if {[$shape xMax] > [lindex $span 0] && [$shape xMin] < [lindex $span 1]} {
+            return 1
+          }
         }
       }
     }

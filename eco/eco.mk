@@ -62,7 +62,7 @@ $(ECO_BUILD)/6_change.odb: $(ECO_STAMPS)/change
 # Route of the changed nets among the kept wires, held as fixed shapes in a
 # session from the DEF, and the splice of their wires into the database
 $(eval $(call eco_stamp,route,$(ECO_BUILD)/6_change.odb $(ECO_BUILD)/6_change.def $(ECO_BUILD)/reports/6_change_nets.txt \
-  eco/route.tcl eco/route_rounds.txt eco/splice.tcl eco/wires.tcl $(FLOW_COMMON),$(ECO_BUILD)/6_change.odb))
+  eco/route.tcl eco/route_seed.txt eco/splice.tcl eco/wires.tcl $(FLOW_COMMON),$(ECO_BUILD)/6_change.odb))
 eco-route: $(ECO_BUILD)/6_route.odb
 
 $(ECO_BUILD)/6_route.odb: $(ECO_STAMPS)/route

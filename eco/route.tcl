@@ -39,42 +39,54 @@ foreach name $to_route {
   dict set route_set $name 1
 }
 
-# What earlier rounds on this DEF decided: held nets to show to the router as
-# ordinary wires, and held nets to free and route again. The file keeps the
-# DEF's checksum with each name, so that a changed DEF starts again from the
-# change stage's list.
-# eco/route_rounds.txt keeps the decisions of run r17's rounds on its DEF, so
-# that a rebuild that writes the same DEF needs one round; it is read before
-# the build's own file.
+# What earlier rounds decided: held nets to show to the router as ordinary
+# wires, and held nets to free and route again. The build's rounds file keeps
+# the DEF's checksum with each name, so that a changed DEF starts again from
+# the change stage's list and the seed. eco/route_seed.txt keeps what the rounds of
+# runs r17 and r18 decided, without a checksum, so that a rebuild starts from it:
+# showing a held net costs the router time only, and freeing one adds it to
+# the nets routed again. It is read before the build's own file.
 set checksum [lindex [exec sha1sum $build_dir/6_change.def] 0]
 set rounds_file $reports_dir/6_route_rounds.txt
 set freed {}
 set shown [dict create]
-foreach rounds_input [list eco/route_rounds.txt $rounds_file] {
-  if {![file exists $rounds_input]} continue
-  set file [open $rounds_input]
+set decisions {}
+set file [open eco/route_seed.txt]
+while {[gets $file line] >= 0} {
+  if {[string index $line 0] eq "#" || [string trim $line] eq ""} continue
+  lappend decisions [linsert $line 0 $checksum]
+}
+close $file
+if {[file exists $rounds_file]} {
+  set file [open $rounds_file]
   while {[gets $file line] >= 0} {
-    if {[string index $line 0] eq "#"} continue
-    lassign $line sum kind name
-    if {$sum ne $checksum || [dict exists $route_set $name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: net $name of an earlier round is not in the DEF"
-    }
-    if {$kind eq "show"} {
-      dict set shown $name 1
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set route_set $name 1
-    dict unset shown $name
-    lappend to_route $name
-    lappend freed $name
+    lappend decisions $line
   }
   close $file
 }
+foreach line $decisions {
+  lassign $line sum kind name
+  if {$sum ne $checksum || [dict exists $route_set $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name of an earlier round is not in the DEF"
+  }
+  if {$kind eq "show"} {
+    dict set shown $name 1
+    continue
+  }
+  if {$kind ne "free"} {
+    error "eco: unknown decision $kind for net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set route_set $name 1
+  dict unset shown $name
+  lappend to_route $name
+  lappend freed $name
+}
+puts "eco: [llength $freed] held nets freed and [dict size $shown] shown by the seed and earlier rounds"
 
 # Hold every other wire as special wiring
 set held 0
