@@ -66,11 +66,11 @@ signoff-eco: eco-finish $(ECO_BUILD)/1_synth.v $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory eco-own-checks
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode,
-# each read back, of release 1.0, or of release 1.1 with RELEASE=1.1. The
+# each read back, of release 1.1, or of release 1.0 with RELEASE=1.0. The
 # views take FLOW_THREADS sessions of one thread at a time. For the views of a
 # finished database without running the flow, treat the stream as up to date:
 # make views VIEWS_BUILD=DIR -o DIR/6_final.gds
-RELEASE ?= 1.0
+RELEASE ?= 1.1
 VIEWS_BUILD ?= $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(DRE_BUILD))
 VIEWS_DIR = $(VIEWS_BUILD)/views
 VIEW_MODES := func shift mbist

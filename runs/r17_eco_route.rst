@@ -115,9 +115,25 @@ Rounds of the route
 
 The third make's first round started from the rounds file of the second with the free of ``net4457`` added by hand, as the stage's own DRT-1231 rule, committed before that make, writes it; the round that would have found it again was not run. A round took 9 to 12 minutes at 11 threads, of which about 3 minutes hold the nets and about 6 route them. The 123 routed nets are the 57 whose pins changed, the 65 kept nets with wires over the new cells and the scan enable net; ``_44046_``, which the first route had to free, is now only shown.
 
-The splice wrote the 123 nets' wires into the change stage's database and read each back. The release's eco stage, fill, GDS and the ECO's sign-off were still running at the stop, so this route has no sign-off yet, and its figures are not recorded.
+The splice wrote the 123 nets' wires into the change stage's database and read each back. The stop ended the release's eco stage on that database. The next session resumed ``make signoff-eco ECO_SIGNOFF_FLAGS=--record`` in the same build folder: its content stamps found the route and splice current and reran the eco stage, fill, GDS and timing, then sign-off and the own checks.
+
+Sign-off of the rounds' route
+-----------------------------
+
+``signoff run signoff/dre_eco.toml --record -j 8`` on that database gave **SIGNOFF OPEN dre_eco: 28 passed; open: goals**. The one failing item is the goal ``nets_rerouted``: 123 against the plan's 120, under its pending row. Every other check passed:
+
+* routing: 0 violations, 0 shorts, 0 of 63,210 signal nets open (the first route's 58 corner spacings are gone).
+* drc: 0 violations in 258 rules on 103 of the die's 512 windows; the GDS holds every wire and cell of the database.
+* frozen: 0 changes to ports, pins, pin order, outline, placement and clock tree. Figures: 32 cells added, 0 removed, 109 resized (the eco stage's threshold swaps), 0 moved, 123 nets routed again.
+* slack: setup +4.2 ps, hold +1.7 ps, 69 of 69 items. The flow's final report reads func setup -27.1 ps on the hit port paths.
+* equiv, rtl, gatesim, lvs, electrical, clocks, crossings, ir (1.113% VDD, 1.380% VSS, estimates), power (61.53 mW, estimate), bench, coverage and mutants.
+* rtl still rests 3 of 30,728 compare points (``u_config.header[59]`` to ``[61]``) on 20,000 random cycles.
+
+The own checks passed on its final database: xcheck on the patched RTL and the netlist, scan shift of 16 chains with 0 errors, SLVT 5.66%.
+
+The figures went into this build's copy of runs/signoff.csv and were not committed, since run r18 changes the route: setup 0.004204 ns, hold 0.001744 ns, power 61.5289 mW, wire 802,665 um, synth cells 52,940.
 
 Not run
 -------
 
-The sign-off of the routed rounds' database, ``--release``, the ECO's views and own checks, the layout picture of the routed ECO and a whole ``make signoff`` of both releases from a clean checkout did not run. A clean ``make signoff-eco`` from an empty rounds file was not run either: the rounds above started from earlier rounds' files, as recorded.
+``--release``, the ECO's views and the layout picture of the routed ECO did not run on this database. A clean ``make signoff-eco`` from an empty rounds file was not run: the rounds above started from earlier rounds' files, as recorded.

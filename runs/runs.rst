@@ -160,11 +160,11 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 420 with the 57 changed nets; 567 after three iterations with 3,231 nets
      - 32 cells added
    * - r17
-     - release 1.1 ECO routed among held wires: first route 123 nets without router violations, sign-off 25 passed, failed on 58 corner spacings against held wires (routing, drc), 121 nets routed again (goal 120) and no record row; the route then runs in rounds that show held nets to the router (see the record)
-     - +4.3 at sign-off of the first route (func/SS)
+     - release 1.1 ECO routed among held wires: first route 123 nets without router violations, sign-off 25 passed, failed on 58 corner spacings against held wires (routing, drc), 121 nets routed again (goal 120) and no record row; the route then runs in rounds that show held nets to the router, and its sign-off gave SIGNOFF OPEN, 28 passed, open only the goal nets_rerouted at 123 (see the record)
+     - +4.3 at sign-off of the first route, +4.2 of the rounds' route (func/SS)
      -
-     - +1.7 at sign-off of the first route (FF)
+     - +1.7 at sign-off of both routes (FF)
      - 0
-     - 0 by the router for routed nets; 58 corner spacings at sign-off on the first route
+     - 0 by the router for routed nets; 58 corner spacings at sign-off on the first route, 0 on the rounds' route
      - 26,332 um2 with macros (59% utilization), 32 cells added
 
