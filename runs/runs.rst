@@ -168,3 +168,11 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0 by the router for routed nets; 58 corner spacings at sign-off on the first route, 0 on the rounds' route
      - 26,332 um2 with macros (59% utilization), 32 cells added
 
+   * - r18
+     - release 1.1 ECO with only the kept nets whose M1, V1 or M2 wires cross a new cell's pins routed again: 120 nets, clean in the third round of routing; frozen and the size goals pass (120 of at most 120 nets), own checks and views pass; a whole sign-off did not finish (see the record)
+     - -27.1 in the flow's final report (hit port path)
+     -
+     - +1.7 in the flow's final report
+     - 0
+     - 0 by the router for routed nets and 0 corner spacings counted
+     - 32 cells added

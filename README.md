@@ -40,9 +40,8 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 | `make route` | The clock trees, global routing and detailed routing; `DRT_END_ITER=N` stops the router after N iterations for a first look at a dirty layout |
 | `make eco` | Threshold swaps on the route stage's parasitics: the drivers of clock nets with slow clock pins and the cells of failing setup paths at SS to SLVT, the cells of short hold paths at FF one flavour slower, clock buffers on the branches of the hold misses left and of register and SRAM setup paths under 5 ps, and the drivers of slew and capacitance misses to SLVT. These swaps keep every routed wire, and the stage fails if one moved a pin |
 | `make eco-finish` | Release 1.1 into `build/dre_eco/`: the gate change of `eco/cut_hit.tcl` on release 1.0's final database and legalization of the new cells (`eco/change.tcl`), the route of the changed nets in a session from the DEF that holds every other wire, in rounds (`eco/route.tcl`), the splice of their wires into the database (`eco/splice.tcl`), then the release's own eco, fill and GDS stages |
-| `make signoff` | Release 1.0's whole flow to GDS, its sign-off and the project's own checks |
-| `make signoff-eco` | Release 1.1's ECO chain, its sign-off (`signoff/dre_eco.toml`) and the own checks on its database; it does not sign off yet (run r17) |
-| `make views` | The hand-off views of release 1.0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script, or of release 1.1 with `RELEASE=1.1` once it signs off; `make views-selftest` then shows that each read-back refuses a damaged view |
+| `make signoff` | Release 1.0's whole flow to GDS, its sign-off (`signoff/dre.toml`) and the project's own checks, and beside release 1.0's sign-off release 1.1's ECO chain on its final database, the ECO's sign-off (`signoff/dre_eco.toml`) and the own checks on the ECO's database; `make signoff-release` and `make signoff-eco` run one of the two |
+| `make views` | The hand-off views of release 1.1 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script, or of release 1.0 with `RELEASE=1.0`; `make views-selftest` then shows that each read-back refuses a damaged view |
 
 The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, and `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run signoff/dre.toml --record` (run r15's final database, `make signoff SIGNOFF_FLAGS=--record`), and sign-off's record check compares later runs with it. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
 
