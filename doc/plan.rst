@@ -725,7 +725,7 @@ The gate change has these parts:
 - the cut signal itself, from the HASH registers, which turns the empty slot at READ into the cause 4 event (the kind and the cause bits of the READ registers), adds one to the reservation count through an incrementer after its next value, and gates admission with a count of 23 or less;
 - the header select of the slot word's bits 57:0, which also takes the header while the decode state is PACKET_LOW.
 
-No register, clock cell or port is added, and no cell is removed or moved. The targets of the change, held as goals by its sign-off configuration, are at most 40 cells added, none removed or moved, and at most 120 nets routed again. The fill is taken out before the new cells are legalized and put back after routing. Sign-off's frozen check does not count fill cells as changed, so its configuration lists no exception for them (run r17).
+No register, clock cell or port is added, and no cell is removed or moved. The targets of the change, held as goals by its sign-off configuration, are at most 40 cells added, none removed or moved, and at most 120 nets routed again. Run r18 met them: 32 cells added, none removed or moved, 120 nets routed again. The fill is taken out before the new cells are legalized and put back after routing. Sign-off's frozen check does not count fill cells as changed, so its configuration lists no exception for them (run r17).
 
 The changed nets are routed in a session of their own that reads the change stage's DEF and holds every other wire as special wiring (eco/route.tcl). The global router then sees those wires as blockages and plans only the listed nets, and the detailed router can neither move nor rip them up. Kept nets with a wire on M1 or V1 over a new cell, or on M2 across the span in x of one of its signal pins, lose it and are routed with the changed nets, since such a wire shorts the new cell's pins or takes a track that reaches them. An M2 wire over a new cell that crosses no pin's span stays held (3 of the 65 nets over the new cells in run r17). The detailed router does not hold its wires to the corner spacing of M2 and M3 against special wiring, so the route runs in rounds: a held net that a violation of a routed net names, by the router or by an own check of corner spacing, is shown to the router in the next round as ordinary wires without guides, which it holds its wires to but does not move; a shown net that a router violation still names is freed and routed again. The route starts from the decisions of the rounds of runs r17 and r18 (eco/route_seed.txt: 210 nets shown, one scan enable net freed after DRT-1231), so that a rebuild needs as few rounds as the change allows. The routed wires are written into the change stage's database and read back step by step (eco/splice.tcl), and the release's own eco stage (threshold swaps) and finishing stage then run on the result, in the ECO's build folder.
 

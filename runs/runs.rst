@@ -169,10 +169,18 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 26,332 um2 with macros (59% utilization), 32 cells added
 
    * - r18
-     - release 1.1 ECO with only the kept nets whose M1, V1 or M2 wires cross a new cell's pins routed again: 120 nets, clean in the third round of routing; frozen and the size goals pass (120 of at most 120 nets), own checks and views pass; a whole sign-off did not finish (see the record)
-     - -27.1 in the flow's final report (hit port path)
-     -
-     - +1.7 in the flow's final report
+     - release 1.1 ECO with only the kept nets whose M1, V1 or M2 wires cross a new cell's pins routed again: 120 nets, clean in the third round of routing; SIGNOFF PASS dre_eco, 29 passed, with 120 of at most 120 nets routed again; own checks and views pass (see the record)
+     - +4.2 at sign-off (func/SS; the flow's final report reads -27.1 on the same hit port path)
+     - 0
+     - +1.7 at sign-off (FF)
      - 0
      - 0 by the router for routed nets and 0 corner spacings counted
      - 32 cells added
+   * - r19
+     - one make signoff of both releases from an empty build folder, stopped in release 1.0's detailed route (sixth iteration), with the same violation counts as run r15 so far (see run r18's record)
+     -
+     -
+     -
+     - 0
+     - 17 after the fifth iteration, as in run r15
+     -
