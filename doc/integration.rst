@@ -3,16 +3,16 @@ Straubing-DRE integration notes
 
 Straubing-DRE is the rule dependency resolver of one match-engine cluster, and the processor places four copies of it. Each copy is a flat asap7 block with its own core clock domain, its own test access port and its own power bumps. It takes hits from the match engines adjacent on its west edge and sends events to the flow-action block farther east. The ports and their behaviour are specified in *Straubing-DRE interface*, and the structure, floorplan and grid in *Straubing-DRE plan*. These notes give what you need to place, connect, time and test the block.
 
-These notes describe release 1.0 of the block, commit 107c278, signed off at the level ``dre`` by run r15 from an empty build folder (see *Straubing-DRE runs*). The figures below were read from the views of run r14e, which match run r15's byte for byte (the GDS and SPEF but for their dates), since both runs built the RTL of commit 2d3b47e with the same flow. Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
+These notes describe release 1.1 of the block, whose ECO database of run r18 is signed off at the level ``dre`` (SIGNOFF PASS, and the release checks pass too; see *Straubing-DRE runs*). Release 1.1 is released once one ``make signoff`` of both releases from an empty build folder has rebuilt it; until then these views are those of run r18. Release 1.1 is a functional ECO on release 1.0's final database: it adds 32 cells, and changes no port, pin, bump, outline, scan chain or mode constraint. Its abstract, floorplan report, bump positions, scan chain list and the constraints of each mode are byte for byte those of release 1.0, whose figures below were read from the views of run r14e (which match run r15's, the GDS and SPEF but for their dates). Its timing models differ from release 1.0's only slightly; the arcs that changed are given in `Timing models`_. Release 1.0 (commit 107c278, run r15) stays buildable, and ``make views RELEASE=1.0`` builds its views. Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
 
 Views
 -----
 
-``make views`` builds every view from the final database into ``build/dre/views`` and then reads each one back. From a clean checkout it first runs the whole flow. For the views of a database that is already finished, name its folder and mark the stream as up to date, so that no stage runs again:
+``make views`` builds every view of release 1.1 from its final database into ``build/dre_eco/views`` and then reads each one back; with ``RELEASE=1.0`` it builds release 1.0's into ``build/dre/views``. From a clean checkout it first runs the whole flow. For the views of a database that is already finished, name its folder and mark the stream as up to date, so that no stage runs again:
 
 ::
 
-   make views DRE_BUILD=DIR -o DIR/6_final.gds RUN_NAME=r14e
+   make views VIEWS_BUILD=DIR -o DIR/6_final.gds RUN_NAME=r18
 
 Every view session uses one thread, and ``FLOW_THREADS`` sets how many run at once. The views of run r14e took about four minutes, most of it in reading the parasitics of the routed block.
 
@@ -150,7 +150,7 @@ Balance your tree so that the neighbours' registers are clocked at the block's m
 Timing models
 -------------
 
-Each model is written in an OpenROAD session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output. The models are written in ``func`` from the resolved functional constraints less ``set_driving_cell``, so that the driver of the ``clk`` port is not counted into every arc. Every arc is referred to the ``clk`` or ``tck`` pin and so contains the insertion delay. A few arcs of run r14e, each the larger of its rising and falling values:
+Each model is written in an OpenROAD session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output. The models are written in ``func`` from the resolved functional constraints less ``set_driving_cell``, so that the driver of the ``clk`` port is not counted into every arc. Every arc is referred to the ``clk`` or ``tck`` pin and so contains the insertion delay. A few arcs of release 1.1 (run r18), each the larger of its rising and falling values. Against release 1.0 only ``evt_ready`` changed among them (setup 15.3, -18.4 and -33.7 ps and hold 263.9, 211.5 and 181.8 ps at SS, TT and FF), and the model's area is 25,802.850 um2 against 25,799.332:
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +173,9 @@ Each model is written in an OpenROAD session of its own with only its corner loa
      - 8.2, 208.6 ps
      - -0.2, 182.5 ps
    * - ``evt_ready`` setup, hold
-     - 15.3, 263.9 ps
-     - -18.4, 211.5 ps
-     - -33.7, 181.8 ps
+     - -33.2, 271.6 ps
+     - -41.2, 215.7 ps
+     - -41.5, 184.1 ps
 
 ``scan_en`` and ``test_mode`` are held low in ``func`` and have no arcs. For scan shift and memory BIST, time the block from its netlist, its parasitics and the mode's constraints. The models' VDD and VSS are supply pins on the corner's nominal voltage.
 
@@ -366,7 +366,6 @@ Open items
 * The SRAM is the kit's ``fakeram_256x128``, which has a typical Liberty only and no layout. Every SRAM timing and power figure is an estimate, and the GDS holds empty SRAM cells.
 * The timing models cover ``func`` only.
 
-* Release 1.0 (run r15) is signed off at the level ``dre`` with SIGNOFF PASS (28 checks, and 29 with the release checks). Setup is +4.6 ps at SS, hold +1.1 ps at FF, and the peak workload takes 61.52 mW at TT (estimate).
-* Release 1.1, which transfers every event word of a hit that cuts a packet short by edge 10, is not routed yet, so it has no views. Its port behaviour is that of *Straubing-DRE interface*, and release 1.0's differences are stated there. Use release 1.0's views until release 1.1 is signed off.
-* The hit port's setup paths keep only 4.6 ps at SS in release 1.0. They are the most likely place for a later run to miss.
-* A hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound (*Straubing-DRE interface*, section Throughput and latency).
+* Release 1.1's database (run r18) is signed off at the level ``dre`` with SIGNOFF PASS (29 checks, and 30 with the release checks); one ``make signoff`` of both releases from a clean checkout has not yet run. Setup is +4.2 ps at SS, hold +1.7 ps at FF, and the peak workload takes 61.53 mW at TT (estimate). It transfers every event word of a hit that cuts a packet short by edge 10; its port behaviour is that of *Straubing-DRE interface*, which states release 1.0's differences.
+* Release 1.0 (run r15) is signed off with SIGNOFF PASS (28 checks, and 29 with the release checks): setup +4.6 ps at SS, hold +1.1 ps at FF, 61.52 mW (estimate). In it, a hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound (*Straubing-DRE interface*, section Throughput and latency).
+* The hit port's setup paths keep only +4.2 ps at SS in release 1.1 (+4.6 ps in release 1.0). They are the most likely place for a later run to miss.

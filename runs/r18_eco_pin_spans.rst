@@ -77,6 +77,11 @@ Once run r19 was stopped, ``signoff run signoff/dre_eco.toml --record -j 8`` on 
 * equiv against the patched copy's synthesis, rtl (3 of 30,728 compare points, ``u_config.header[59]`` to ``[61]``, rest on 20,000 random cycles, as in release 1.0), gatesim, lvs, crossings, bench, coverage (100% of lines, 99.64% of branches) and mutants (30 of 30, 20 of 20).
 * ir: 1.113% on VDD, 1.380% on VSS; power 61.53 mW, 38.24 mW in the SRAMs. Both are estimates.
 
+Release bars
+------------
+
+``signoff run signoff/dre_eco.toml --release -j 8`` on the same database, after the recorded run, gave **SIGNOFF PASS dre_eco: 30 passed** in 44 minutes; the record check compared 19 figures with the rows that the recorded run wrote, and every other check gave the figures above.
+
 Timing before and after
 -----------------------
 

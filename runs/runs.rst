@@ -169,7 +169,7 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 26,332 um2 with macros (59% utilization), 32 cells added
 
    * - r18
-     - release 1.1 ECO with only the kept nets whose M1, V1 or M2 wires cross a new cell's pins routed again: 120 nets, clean in the third round of routing; SIGNOFF PASS dre_eco, 29 passed, with 120 of at most 120 nets routed again; own checks and views pass (see the record)
+     - release 1.1 ECO with only the kept nets whose M1, V1 or M2 wires cross a new cell's pins routed again: 120 nets, clean in the third round of routing; SIGNOFF PASS dre_eco, 29 passed, and 30 with --release, with 120 of at most 120 nets routed again; own checks and views pass (see the record)
      - +4.2 at sign-off (func/SS; the flow's final report reads -27.1 on the same hit port path)
      - 0
      - +1.7 at sign-off (FF)
