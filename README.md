@@ -6,7 +6,7 @@ Straubing-DRE is the rule dependency resolver of an application-identification p
 
 **Release 1.0 is commit 107c278, signed off at the level `dre`.** Run r15, one `make signoff SIGNOFF_FLAGS=--record` of that commit from an empty build folder, took the RTL through synthesis, placement, the clock trees, global and detailed routing (no router violations), the eco stage, fill and GDS in one go, and gave **SIGNOFF PASS dre: 28 passed**. The project's own checks passed on its final database, and `signoff run signoff/dre.toml --release` on that database gave SIGNOFF PASS (29 passed, the record check comparing 19 figures). Its netlist, parasitics, views and sign-off figures are those of run r14e, the first database signed off, since the flow is deterministic at a fixed thread count and only documents and run records changed between the two commits. Release 1.0's one open item in `signoff/pending` is the project's own: a hit that cuts a configuration packet short transfers its last event word at edge 11 (`latency_cut_packet`). It stays buildable exactly as signed off.
 
-**Release 1.1 signs off on its ECO database, and is not yet released.** It closes `latency_cut_packet` as an ECO on release 1.0's final database: a hit that cuts a packet short is decoded at once, and its cause 4 event rides the empty slot ahead of it. Its RTL and testbench are patches in `eco/`, and the patched sources pass sign-off's bench, coverage (100% of lines, 99.64% of branches) and mutants (30 of 30, 20 of 20); the patched `+test=config` asserts the cutting hit's words at edges 7 to 10 and fails on release 1.0's RTL (run r16). The gate change adds 32 cells and removes or moves none, and passes equiv against the synthesis of the patched copy. Its 57 changed nets, the 62 kept nets whose wires cross a new cell's pins and one scan enable net are routed again in a session from the DEF that holds every other wire as special wiring, in rounds that show the router the held nets that a violation names (runs r17 and r18). Run r18, `make signoff-eco` on run r15's final database at commit bc8314b, whose ECO scripts are those of the head, gave **SIGNOFF PASS dre_eco: 29 passed**, with 120 nets routed again (the plan's target is at most 120), setup +4.2 ps at SS on the hit port path, hold +1.7 ps at FF, and the project's own checks passing; `signoff run signoff/dre_eco.toml --release` on that database gave SIGNOFF PASS (30 passed, the record check comparing 19 figures), and `make views` builds release 1.1's views from it and reads each back. Release 1.1 is not released yet because one `make signoff` of both releases from a clean checkout has not finished: run r19 was stopped in release 1.0's detailed route, on time (runs/r18_eco_pin_spans.rst). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+**Release 1.1 signs off on its ECO database, and is not yet released.** It closes `latency_cut_packet` as an ECO on release 1.0's final database: a hit that cuts a packet short is decoded at once, and its cause 4 event rides the empty slot ahead of it. Its RTL and testbench are patches in `eco/`, and the patched sources pass sign-off's bench, coverage (100% of lines, 99.64% of branches) and mutants (30 of 30, 20 of 20); the patched `+test=config` asserts the cutting hit's words at edges 7 to 10 and fails on release 1.0's RTL (run r16). The gate change adds 32 cells and removes or moves none, and passes equiv against the synthesis of the patched copy. Its 57 changed nets, the 62 kept nets whose wires cross a new cell's pins and one scan enable net are routed again in a session from the DEF that holds every other wire as special wiring, in rounds that show the router the held nets that a violation names (runs r17 and r18). Run r18, `make signoff-eco` on run r15's final database at commit bc8314b (the head's ECO scripts differ only in the route seed, which adds run r18's own rounds, and in comments), gave **SIGNOFF PASS dre_eco: 29 passed**, with 120 nets routed again (the plan's target is at most 120), setup +4.2 ps at SS on the hit port path, hold +1.7 ps at FF, and the project's own checks passing; `signoff run signoff/dre_eco.toml --release` on that database gave SIGNOFF PASS (30 passed, the record check comparing 19 figures), and `make views` builds release 1.1's views from it and reads each back. Release 1.1 is not released yet because one `make signoff` of both releases from a clean checkout has not finished: run r19 was stopped in release 1.0's detailed route for lack of time (runs/r18_eco_pin_spans.rst). Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 | Target | Specification | Release 1.0, run r15 (commit 107c278) | Release 1.1, run r18 (ECO on r15's database, commit bc8314b) |
 |---|---|---|---|
