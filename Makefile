@@ -5,10 +5,9 @@ SIGNOFF_CONFIG := signoff/dre.toml
 SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := all
-.PHONY: all test lint signoff-quick signoff-early signoff signoff-release signoff-eco ci ci-sources ci-flow views view-files views-selftest clean check-floorplan
+.PHONY: all test lint signoff-quick signoff-early signoff ci ci-sources ci-flow views view-files views-selftest clean check-floorplan
 
 include flow/flow.mk
-include eco/eco.mk
 -include scripts/checks.mk
 
 all: views
@@ -31,47 +30,29 @@ signoff-quick:
 signoff-early: $(DRE_BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(DRE_BUILD)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Continuous integration: the sources of both releases beside the flow through
-# placement
+# Continuous integration: the sources beside the flow through placement
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-sources ci-flow
 
 ci-sources:
 	$(MAKE) --no-print-directory signoff-quick
-	$(MAKE) --no-print-directory eco-quick
 
 ci-flow:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory signoff-early check-floorplan
 
-# Whole sign-off from a clean checkout: release 1.0, then release 1.1's ECO on
-# release 1.0's final database, each with the project's own scripts on its
-# final database. Release 1.0's sign-off runs beside the ECO's stages, and -k
-# lets each chain run to its verdict when the other fails.
-# SIGNOFF_FLAGS=--record adds the figures of both to runs/signoff.csv.
+# Whole sign-off from a clean checkout, then the project's own scripts on the
+# final database. SIGNOFF_FLAGS=--record adds the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-signoff:
-	$(MAKE) --no-print-directory -k -j 2 signoff-release signoff-eco
-
-# Release 1.0 alone
-signoff-release: finish
+signoff: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/dre
 	$(MAKE) --no-print-directory own-checks
 
-# Release 1.1: the ECO on release 1.0's final database, its sign-off and the
-# project's own scripts
-signoff-eco: eco-finish $(ECO_BUILD)/1_synth.v $(ECO_SOURCE)/design.json
-	signoff run signoff/dre_eco.toml $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/dre_eco
-	$(MAKE) --no-print-directory eco-own-checks
-
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode,
-# each read back, of release 1.1, or of release 1.0 with RELEASE=1.0. The
-# views take FLOW_THREADS sessions of one thread at a time. For the views of a
-# finished database without running the flow, treat the stream as up to date:
-# make views VIEWS_BUILD=DIR -o DIR/6_final.gds
-RELEASE ?= 1.1
-VIEWS_BUILD ?= $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(DRE_BUILD))
+# each read back. The views take FLOW_THREADS sessions of one thread at a
+# time. For the views of a finished database without running the flow, treat
+# the stream as up to date: make views VIEWS_BUILD=DIR -o DIR/6_final.gds
+VIEWS_BUILD ?= $(DRE_BUILD)
 VIEWS_DIR = $(VIEWS_BUILD)/views
 VIEW_MODES := func shift mbist
 VIEW_CORNERS := slow typical fast

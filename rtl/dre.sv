@@ -50,6 +50,7 @@ module dre
   logic [2:0]                   slot_kind;
   logic [61:0]                  slot_word;
   logic                         slot_hit;
+  logic                         hit_cut;
   logic                         record_write;
   logic [2:0]                   record_way;
   logic [7:0]                   record_bucket;
@@ -84,6 +85,7 @@ module dre
   logic [WAYS-1:0][11:0]        judge_rule;
 
   logic                         queue_room;
+  logic                         cut_room;
   logic                         event_valid;
 
   logic                         pipe_empty;
@@ -154,6 +156,7 @@ module dre
     .chain          (chain),
     .buffer_room    (buffer_room),
     .queue_room     (queue_room),
+    .cut_room       (cut_room),
     .reserve_one    (reserve_one),
     .reserve_hit    (reserve_hit),
     .seed_write     (seed_write),
@@ -169,6 +172,7 @@ module dre
     .slot_kind      (slot_kind),
     .slot_word      (slot_word),
     .slot_hit       (slot_hit),
+    .hit_cut        (hit_cut),
     .record_write   (record_write),
     .record_way     (record_way),
     .record_bucket  (record_bucket),
@@ -183,6 +187,7 @@ module dre
     .slot_kind     (slot_kind),
     .slot_word     (slot_word),
     .slot_hit      (slot_hit),
+    .hit_cut       (hit_cut),
     .hash_bucket   (hash_bucket),
     .record_write  (record_write),
     .record_way    (record_way),
@@ -250,8 +255,10 @@ module dre
     .judge_rule     (judge_rule),
     .reserve_one    (reserve_one),
     .reserve_hit    (reserve_hit),
+    .hit_cut        (hit_cut),
     .chain          (chain),
     .queue_room     (queue_room),
+    .cut_room       (cut_room),
     .event_valid    (event_valid),
     .event_data     (evt_data),
     .event_ready    (evt_ready)

@@ -10,6 +10,7 @@ module dre_candidate
   input  logic [2:0]                   slot_kind,
   input  logic [61:0]                  slot_word,
   input  logic                         slot_hit,
+  input  logic                         hit_cut,
   input  logic [7:0]                   hash_bucket,
   input  logic                         record_write,
   input  logic [2:0]                   record_way,
@@ -112,14 +113,23 @@ module dre_candidate
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       read_kind <= SLOT_NONE;
+    end else if (hit_cut) begin
+      read_kind <= SLOT_ERROR;
     end else begin
       read_kind <= issue_kind;
     end
   end
 
+  // Turn the empty slot ahead of a cutting hit into its cause 4 event
+  // That slot already carries the header's bits 57:0.
   always_ff @(posedge clk) begin
+    if (hit_cut) begin
+      read_word[61:58] <= CAUSE_CUT;
+    end else if (issue_kind != SLOT_CHAIN) begin
+      read_word[61:58] <= issue_word[61:58];
+    end
     if (issue_kind != SLOT_CHAIN) begin
-      read_word <= issue_word;
+      read_word[57:0] <= issue_word[57:0];
     end
     read_chained <= chain;
   end

@@ -14,6 +14,7 @@ module dre_config
   input  logic                    chain,
   input  logic                    buffer_room,
   input  logic                    queue_room,
+  input  logic                    cut_room,
   output logic                    reserve_one,
   output logic                    reserve_hit,
 
@@ -32,6 +33,7 @@ module dre_config
   output logic [2:0]              slot_kind,
   output logic [61:0]             slot_word,
   output logic                    slot_hit,
+  output logic                    hit_cut,
 
   output logic                    record_write,
   output logic [2:0]              record_way,
@@ -44,7 +46,10 @@ module dre_config
   localparam logic [1:0] PACKET_HIGH = 2'd2;
 
   logic [1:0]             hash_type;
+  // Keep the two-bit state encoding of the routed release 1.0 netlist
+  (* fsm_encoding = "none" *)
   logic [1:0]             packet_state;
+  logic [1:0]             decode_state;
   logic [61:0]            header;
   logic [61:0]            record_low;
 
@@ -59,6 +64,7 @@ module dre_config
   logic                   load_low;
   logic                   write_record;
   logic                   packet_idle;
+  logic                   decode_idle;
   logic                   none_words;
   logic                   cut;
   logic                   hash_hold;
@@ -106,23 +112,33 @@ module dre_config
   // Check a seed write
   assign seed_bad = hash_word[57:56] == 2'd3 ? hash_word[55:51] > 5'd18 : hash_word[55:51] > 5'd15;
 
+  // Decode a hit that cuts a packet short as a hit
+  // The packet closes at once, and the cut's cause 4 event goes into the
+  // empty slot ahead of the hit, at READ.
+  assign packet_idle = packet_state == PACKET_IDLE;
+  assign hit_cut = hash_valid && !packet_idle && hash_type == WORD_HIT;
+  assign decode_state = hit_cut ? PACKET_IDLE : packet_state;
+  assign decode_idle = decode_state == PACKET_IDLE;
+
   // Decode the HASH word
   always_comb begin
     kind = SLOT_NONE;
     slot_word = hash_word;
-    state_next = packet_state;
+    state_next = decode_state;
     load_header = 1'b0;
     load_low = 1'b0;
     write_record = 1'b0;
 
-    if (packet_state != PACKET_IDLE && hash_type != WORD_DATA) begin
+    if (!decode_idle && hash_type != WORD_DATA) begin
       kind = SLOT_ERROR;
       slot_word = {CAUSE_CUT, header[57:0]};
       state_next = PACKET_IDLE;
-    end else if (packet_state == PACKET_LOW) begin
+    end else if (decode_state == PACKET_LOW) begin
+      // Carry the header in the empty slot, for a cut by the next word
+      slot_word = {hash_word[61:58], header[57:0]};
       load_low = 1'b1;
       state_next = PACKET_HIGH;
-    end else if (packet_state == PACKET_HIGH) begin
+    end else if (decode_state == PACKET_HIGH) begin
       state_next = PACKET_IDLE;
       if (record_bad) begin
         kind = SLOT_ERROR;
@@ -177,10 +193,9 @@ module dre_config
   // header or first data word none. Decode the hit and the reservations flat
   // beside the slot decode, because they drive the SRAM pins and the
   // reservation count at the east edge.
-  assign packet_idle = packet_state == PACKET_IDLE;
-  assign none_words = packet_idle && hash_type == WORD_HEADER && opcode == OPCODE_RECORD
-                   || packet_state == PACKET_LOW && hash_type == WORD_DATA;
-  assign slot_hit = hash_valid && packet_idle && hash_type == WORD_HIT && hash_word[HIT_FIELD + 1 +: 2] != 2'b11;
+  assign none_words = decode_idle && hash_type == WORD_HEADER && opcode == OPCODE_RECORD
+                   || decode_state == PACKET_LOW && hash_type == WORD_DATA;
+  assign slot_hit = hash_valid && decode_idle && hash_type == WORD_HIT && hash_word[HIT_FIELD + 1 +: 2] != 2'b11;
   assign reserve_hit = slot_hit;
   assign reserve_one = hash_valid && !slot_hit && !none_words;
   assign record_write = hash_valid && write_record;
@@ -188,16 +203,20 @@ module dre_config
   // Admit the next word
   // Admission never looks at the word it admits, so every word needs the
   // room of a hit (queue words behind the word now in HASH and a write-back
-  // buffer entry). A word that cuts a packet stays in HASH for a second
-  // decode, and a chain read holds HASH.
-  assign cut = hash_valid && !packet_idle && hash_type != WORD_DATA;
+  // buffer entry). A header or reserved word that cuts a packet stays in
+  // HASH for a second decode, and a chain read holds HASH. Behind a hit
+  // that cuts a packet, whose five words the count does not hold yet, the
+  // queue needs one word more room.
+  assign cut = hash_valid && !decode_idle && hash_type != WORD_DATA;
   assign hash_hold = chain || cut;
-  assign admit = !hold && !hash_hold && queue_room && buffer_room;
+  assign admit = !hold && !hash_hold && queue_room && buffer_room && (!hit_cut || cut_room);
   assign take = admit && head_valid;
 
   // Track the packet state
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
+      packet_state <= PACKET_IDLE;
+    end else if (hit_cut) begin
       packet_state <= PACKET_IDLE;
     end else if (hash_valid && !chain) begin
       packet_state <= state_next;
@@ -225,7 +244,7 @@ module dre_config
   // Write a seed row
   // The write repeats with the same value while a chain read holds the word,
   // and the word behind it is hashed with the new row.
-  assign seed_write = hash_valid && packet_idle && hash_type == WORD_HEADER && opcode == OPCODE_SEED && !seed_bad;
+  assign seed_write = hash_valid && decode_idle && hash_type == WORD_HEADER && opcode == OPCODE_SEED && !seed_bad;
   assign seed_function = hash_word[57:56];
   assign seed_row = hash_word[55:51];
   assign seed_value = hash_word[7:0];

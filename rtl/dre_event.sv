@@ -15,8 +15,10 @@ module dre_event
 
   input  logic                   reserve_one,
   input  logic                   reserve_hit,
+  input  logic                   hit_cut,
   input  logic                   chain,
   output logic                   queue_room,
+  output logic                   cut_room,
 
   output logic                   event_valid,
   output logic [63:0]            event_data,
@@ -42,6 +44,7 @@ module dre_event
   logic [5:0]                        reserved_kept;
   logic [5:0]                        reserved_one;
   logic [5:0]                        reserved_hit;
+  logic [5:0]                        reserved_next;
 
   logic                              queue_any;
   logic                              move;
@@ -175,13 +178,20 @@ module dre_event
   assign reserved_one = reserved_kept + 6'd1;
   assign reserved_hit = reserved_kept + 6'(HIT_WORDS);
 
+  always_comb begin
+    if (chain) begin
+      reserved_next = reserved_kept;
+    end else begin
+      reserved_next = reserve_hit ? reserved_hit : reserve_one ? reserved_one : reserved_kept;
+    end
+  end
+
+  // A hit that cuts a packet short also reserves its cause 4 event
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       reserved <= '0;
-    end else if (chain) begin
-      reserved <= reserved_kept;
     end else begin
-      reserved <= reserve_hit ? reserved_hit : reserve_one ? reserved_one : reserved_kept;
+      reserved <= reserved_next + 6'(hit_cut);
     end
   end
 
@@ -191,6 +201,7 @@ module dre_event
   // for its cut error event, but only behind a record header or first data
   // word, which reserve none.
   assign queue_room = reserved <= 6'(QUEUE_DEPTH - 2 * HIT_WORDS);
+  assign cut_room = reserved <= 6'(QUEUE_DEPTH - 2 * HIT_WORDS - 1);
 
   // Output buffer
   assign pop = out_count != 2'd0 && event_ready;

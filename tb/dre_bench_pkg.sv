@@ -602,6 +602,46 @@ package dre_bench_pkg;
       if (total == 0) dre_report::fail($sformatf("%s: no rule fired", label));
     endfunction
 
+    // Events of a word that cuts a packet short, in stream order: the cause 4 event,
+    // then the word's own events right behind it. The presented edges are counted from
+    // the word's transfer, and delay adds the cycles that the word waited for HASH.
+    // Only the first edge that is off is reported, and every late word of a hit.
+    function void check_cut(int source, string label, int cause_present, int own_words, bit bounded, int delay = 0);
+      int index;
+      longint present;
+      longint transfer;
+      longint expect_present;
+      bit mismatch;
+      index = 0;
+      mismatch = 1'b0;
+      foreach (present_log[i]) begin
+        if (present_log[i].source != source) continue;
+        present = present_log[i].edge_number - accept_edge[source];
+        transfer = present_log[i].transfer_edge - accept_edge[source];
+        if (index == 0 && present_log[i].word[63:58] != {EVENT_ERROR, CAUSE_CUT}) begin
+          dre_report::fail($sformatf("%s: first event %s, not the cause 4 event", label, event_text(present_log[i].word)));
+        end
+        if (index > 0 && present_log[i].word[63:58] == {EVENT_ERROR, CAUSE_CUT}) begin
+          dre_report::fail($sformatf("%s: cause 4 event again as word %0d", label, index));
+        end
+        expect_present = cause_present + delay + index;
+        if (bounded && index > 0 && transfer > LATENCY_LIMIT + delay) begin
+          dre_report::fail($sformatf("%s: word %0d of the hit transferred at edge %0d, after edge %0d", label, index - 1,
+                                     transfer, LATENCY_LIMIT + delay));
+        end else if (!mismatch && (present != expect_present || transfer != expect_present + 1)) begin
+          mismatch = 1'b1;
+          dre_report::fail($sformatf("%s: %s presented at edge %0d and transferred at %0d, expected %0d and %0d", label,
+                                     (index == 0) ? "cause 4 event" : $sformatf("own word %0d", index - 1),
+                                     present, transfer, expect_present, expect_present + 1));
+        end
+        index++;
+      end
+      if (index != own_words + 1) begin
+        dre_report::fail($sformatf("%s: %0d event words seen, expected the cause 4 event and %0d more", label, index,
+                                   own_words));
+      end
+    endfunction
+
     // First rules-fired word of each hit, by source
     function void first_fired(ref longint edges [int]);
       edges.delete();

@@ -399,4 +399,132 @@ package dre_model_pkg;
     endfunction
   endclass
 
+  // Event queue depth, without the output buffer
+  localparam int QUEUE_WORDS = 32;
+
+  // Admission and reservation count, edge by edge
+  // The model starts from a settled block with evt_ready held low: the output buffer
+  // holds two words, nothing is in flight, and every later event word stays in the
+  // count. Words are offered back to back from edge 0 on. Each word comes with the
+  // number of event words that the transaction model gives it and whether its bucket
+  // chains. A hit that cuts a packet adds its cause 4 word and its own words at the
+  // edge at which it leaves HASH. HASH takes a word at that edge only while the count
+  // loaded at the edge before is one below the general bound, because that count
+  // does not hold the hit's five words yet.
+  class dre_admission;
+    localparam int ADMIT_LIMIT = 24;
+    localparam int CUT_ADMIT_LIMIT = 23;
+
+    int count;
+    int peak;
+    int buffer [$];
+    int hash_word;
+    bit second_decode;
+    int chain_edge;
+    int packet_left;
+    int release_edge [$];
+    int release_delta [$];
+
+    function int reserved(bit [63:0] word);
+      case (word[63:62])
+        WORD_HIT: return (word[60:58] > 3'd5) ? 1 : 4;
+        WORD_HEADER: return (word[61:58] == OP_RECORD) ? 0 : 1;
+        WORD_DATA: return (packet_left == 2) ? 0 : 1;
+        default: return 1;
+      endcase
+    endfunction
+
+    function void release_at(int edge_number, int delta);
+      release_edge.push_back(edge_number);
+      release_delta.push_back(delta);
+    endfunction
+
+    // Slot of a decoded word that does not cut a packet, leaving HASH at the edge
+    function int leave(bit [63:0] word, int produced, bit chained, int edge_number);
+      int words;
+      words = reserved(word);
+      if (word[63:62] == WORD_HEADER && word[61:58] == OP_RECORD) packet_left = 2;
+      else if (word[63:62] == WORD_DATA && packet_left > 0) packet_left--;
+      else packet_left = 0;
+      if (chained) begin
+        chain_edge = edge_number;
+        release_at(edge_number + 6, produced - words);
+      end else begin
+        release_at(edge_number + 5, produced - words);
+      end
+      return words;
+    endfunction
+
+    // Transfer edge of every word, or -1 for a word still waiting after the last edge
+    function void predict(bit [63:0] words [$], int produced [$], bit chained [$], int start_count, int edges,
+                          ref int transfer [$]);
+      int offered;
+      int added;
+      int count_before;
+      bit hold;
+      bit [63:0] word;
+
+      count = start_count;
+      peak = start_count;
+      buffer.delete();
+      hash_word = -1;
+      second_decode = 1'b0;
+      chain_edge = -10;
+      packet_left = 0;
+      release_edge.delete();
+      release_delta.delete();
+      transfer.delete();
+      foreach (words[i]) transfer.push_back(-1);
+      offered = 0;
+
+      for (int e = 0; e < edges; e++) begin
+        count_before = count;
+        added = 0;
+        hold = (chain_edge == e - 1);
+
+        // Decode the word in HASH
+        if (hash_word >= 0 && !hold) begin
+          word = words[hash_word];
+          if (second_decode) begin
+            added += leave(word, produced[hash_word] - 1, chained[hash_word], e);
+            second_decode = 1'b0;
+            hash_word = -1;
+          end else if (packet_left > 0 && word[63:62] != WORD_DATA) begin
+            packet_left = 0;
+            if (word[63:62] == WORD_HIT) begin
+              // the cause 4 word leaves with the empty slot ahead, one edge early
+              hold = (count_before > CUT_ADMIT_LIMIT);
+              added += 1 + leave(word, produced[hash_word] - 1, chained[hash_word], e);
+              hash_word = -1;
+            end else begin
+              hold = 1'b1;
+              added += 1;
+              second_decode = 1'b1;
+            end
+          end else begin
+            added += leave(word, produced[hash_word], chained[hash_word], e);
+            hash_word = -1;
+          end
+        end
+
+        // Take a word and a transfer
+        if (offered < words.size() && buffer.size() < 2) begin
+          transfer[offered] = e;
+          buffer.push_back(offered);
+          offered++;
+        end
+        if (!hold && hash_word < 0 && count_before <= ADMIT_LIMIT && buffer.size() > 0) begin
+          hash_word = buffer.pop_front();
+        end
+
+        // Count at the edge
+        count = count_before + added;
+        foreach (release_edge[i]) begin
+          if (release_edge[i] == e) count += release_delta[i];
+        end
+        if (count > peak) peak = count;
+      end
+    endfunction
+  endclass
+
 endpackage
