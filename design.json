@@ -61,8 +61,8 @@
       "+test=backpressure +seed=5",
       "+test=reset +seed=6",
       "+test=tap +seed=7",
-      "+test=mbist +seed=8",
-      "+test=mbist_fault +seed=9 +sram_fault=u_cand_w2",
+      "+test=mbist +seed=8 +sram_fault=u_cand_w2 +sram_fault_until_ns=8000",
+      "+test=mbist_fault +seed=9 +sram_fault=u_cand_w2 +sram_fault_from_ns=5000",
       "+test=random +seed=10",
       "+test=random +seed=11",
       "+test=queue_cut +seed=12"

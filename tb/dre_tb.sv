@@ -73,6 +73,8 @@ module dre_tb;
   int seed = 1;
   real period_ns = 0.909;
   string fault_name = "";
+  int fault_from_ns = 0;
+  int fault_until_ns = 0;
   longint cycle_limit = 400000;
 
   // Core clock from the period plusarg
@@ -89,11 +91,23 @@ module dre_tb;
   end
 
   // Test clock, free running and unrelated to clk
+  // A test can park tck low, which IEEE 1149.1 allows in any state, and start it
+  // again with a rising edge at the moment of its choice.
+  bit tck_park = 1'b0;
+  bit tck_stopped = 1'b0;
+
   initial begin
     #3.3;
     forever begin
       #(TCK_PERIOD_NS / 2.0);
-      tck = ~tck;
+      if (tck_park) begin
+        tck_stopped = 1'b1;
+        wait (!tck_park);
+        tck_stopped = 1'b0;
+      end
+      tck = 1'b1;
+      #(TCK_PERIOD_NS / 2.0);
+      tck = 1'b0;
     end
   end
 
@@ -459,6 +473,17 @@ module dre_tb;
 
   task automatic tap_wait();
     wait (tap_steps.size() == 0 && !tap_active);
+  endtask
+
+  // Park tck low from its next falling edge
+  task automatic tck_stop();
+    tck_park = 1'b1;
+    wait (tck_stopped);
+  endtask
+
+  task automatic tck_start();
+    tck_park = 1'b0;
+    wait (!tck_stopped);
   endtask
 
   // Reset pulse at the first clk edge after the delay, 0.3 of a period past it
@@ -1849,13 +1874,105 @@ module dre_tb;
 
   //--------------------------------------------------------------------------------------------
   // Test access port and its reset
+
+  // Passing memory BIST run with tck running
+  task automatic bist_run_passing(string label);
+    longint start;
+    tap_ir(IR_MBIST_RUN);
+    start = tap_mark_cycle;
+    bist_expected = 1'b1;
+    step(40);
+    bist_clear();
+    hold_window_open();
+    for (int k = 0; k < 3; k++) stim.send(stim.reserved_word());
+    wait_quiet(8000);
+    check_hold(label, 1'b1, start);
+    tap_ir(IR_MBIST_STATUS);
+    check_status(STATUS_PASS, label);
+    bist_expected = 1'b0;
+  endtask
+
+  // Load MBIST_RUN and pulse trst_n for one tck cycle, fall_ns from the edge that leaves
+  // Update-IR (negative for a fall ahead of it). tck is parked in Update-IR and started
+  // again 10 ps after a clk edge, so that a fall up to 0.899 ns after the edge comes
+  // before the next clk edge whatever the phase of the two clocks.
+  localparam real EFFECT_AFTER_CLK_NS = 0.010;
+
+  task automatic tap_reset_near_start(real fall_ns, bit run_expected);
+    string label;
+    bit [63:0] value;
+    bit [15:0] expected_status;
+    string outcome;
+    longint mark;
+    realtime effect_time;
+    int edges;
+    bit ran;
+
+    edges = (fall_ns < 0.0) ? 0 : int'($floor((fall_ns + EFFECT_AFTER_CLK_NS) / period_ns));
+    if (fall_ns < 0.0) label = $sformatf("trst_n %0.3f ns before MBIST_RUN takes effect", -fall_ns);
+    else label = $sformatf("trst_n %0.3f ns after MBIST_RUN takes effect, %0d clk edges between", fall_ns, edges);
+    fork
+      tap_ir(IR_MBIST_RUN);
+    join_none
+    @(tap_marked);
+    mark = tap_mark_cycle;
+    tck_stop();
+
+    // Place the edge that leaves Update-IR eight clk cycles on, which leaves room for a fall ahead of it
+    @(posedge clk);
+    effect_time = $realtime + 8 * period_ns + EFFECT_AFTER_CLK_NS;
+    fork
+      begin
+        #(effect_time - $realtime);
+        tck_start();
+      end
+      begin
+        #(effect_time + fall_ns - $realtime);
+        trst_n = 1'b0;
+        #(TCK_PERIOD_NS);
+        wait (!tap_active && tap_steps.size() == 0);
+        tms = 1'b1;
+        trst_n = 1'b1;
+      end
+    join
+    bist_expected = run_expected;
+    step(40);
+    hold_window_open();
+    for (int k = 0; k < 3; k++) stim.send(stim.reserved_word());
+
+    // Read the status while the run goes on: zero in a run, else the held result
+    check_idcode(label);
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(16, '0, value);
+    expected_status = run_expected ? 16'h0000 : STATUS_PASS;
+    if (value[15:0] !== expected_status) begin
+      fail($sformatf("%s: MBIST_STATUS %h during the run, expected %h", label, value[15:0], expected_status));
+    end
+    wait_quiet(8000);
+    ran = longest_low > 1000;
+    if (run_expected && !ran) fail($sformatf("%s: admission held %0d cycles, expected a whole run", label, longest_low));
+    else check_hold(label, run_expected, mark);
+    outcome = ran ? "the run took place" : "no run";
+    note($sformatf("%s: %s", label, outcome));
+
+    // Keep the model in step with what the block did, so that one miss does not flood the log
+    if (ran) bist_clear();
+    check_status(STATUS_PASS, $sformatf("%s, at the end", label));
+    bist_expected = 1'b0;
+    for (int t = 0; t < stim.tag_field.size(); t++) stim.write_probe_records(t);
+    for (int k = 0; k < 40; k++) stim.send(stim.probe_hit(stim.draw(0, SLOTS - 1), 5));
+    wait_quiet();
+  endtask
+
   task automatic test_tap();
     bit [63:0] value;
     bit [63:0] pattern;
     bit [3:0] code;
     bit [3:0] others [6] = '{4'b0000, 4'b0110, 4'b1010, 4'b1100, 4'b1110, 4'b1111};
     int offsets [13] = '{0, 1, 10, 11, 12, 13, 14, 21, 22, 23, 24, 25, 27};
-    bit ran;
+    real before_effect [2] = '{5.0, 0.005};
+    real first_cycle [6] = '{0.005, 0.1, 0.3, 0.5, 0.7, 0.89};
+    real gap;
 
     note("IDCODE from Test-Logic-Reset, BYPASS and unused codes");
     check_idcode("after trst_n");
@@ -1944,27 +2061,21 @@ module dre_tb;
       setup_probe();
     end
 
-    note("trst_n in each cycle of the start transfer of a memory BIST run");
-    foreach (offsets[i]) begin
-      tap_ir(IR_BYPASS);
-      bist_expected = 1'b1;
-      tap_ir(IR_MBIST_RUN, RESET_TAP, offsets[i] * period_ns);
-      #(2.0 * TCK_PERIOD_NS);
-      step(40);
-      hold_window_open();
-      for (int k = 0; k < 3; k++) stim.send(stim.reserved_word());
-      wait_quiet(6000);
-      ran = longest_low > 1000;
-      check_hold($sformatf("trst_n %0d cycles after Update-IR", offsets[i]), ran, tap_mark_cycle);
-      note($sformatf("trst_n %0d cycles after Update-IR: %s", offsets[i], ran ? "the run took place" : "no run"));
-      if (offsets[i] >= 27 && !ran) fail("no run although MBIST_RUN was current for a whole tck cycle");
-      if (ran) bist_clear();
-      bist_expected = 1'b0;
-      check_idcode("after trst_n in the start transfer");
-      for (int t = 0; t < stim.tag_field.size(); t++) stim.write_probe_records(t);
-      for (int k = 0; k < 40; k++) stim.send(stim.probe_hit(stim.draw(0, SLOTS - 1), 5));
-      wait_quiet();
+    note("memory BIST run with tck running, so that the held result is known");
+    bist_run_passing("run before the trst_n cases");
+
+    note("trst_n in Update-IR of MBIST_RUN: the instruction never takes effect, so no run");
+    foreach (before_effect[i]) tap_reset_near_start(-before_effect[i], 1'b0);
+
+    note("trst_n in the first clk cycle after MBIST_RUN takes effect: a whole run");
+    gap = period_ns - EFFECT_AFTER_CLK_NS;
+    foreach (first_cycle[i]) begin
+      if (first_cycle[i] < gap) tap_reset_near_start(first_cycle[i], 1'b1);
     end
+    tap_reset_near_start(gap + 0.005, 1'b1);
+
+    note("trst_n in each later cycle of the start transfer: a whole run");
+    foreach (offsets[i]) tap_reset_near_start(gap + (offsets[i] + 0.3) * period_ns, 1'b1);
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -2034,10 +2145,69 @@ module dre_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Memory BIST with tck parked
+  // tck stops low in Run-Test/Idle after the edge that leaves Update-IR of MBIST_RUN and
+  // runs again 3,300 clk cycles later, so the TAP sees done neither fall nor rise.
+  task automatic bist_run_parked(bit [15:0] expected_status, string label);
+    bit [63:0] value;
+    longint start;
+    longint effect;
+
+    tap_ir(IR_MBIST_RUN);
+    start = tap_mark_cycle;
+    effect = cycle;
+    tck_stop();
+    bist_expected = 1'b1;
+    step(40);
+    bist_clear();
+    hold_window_open();
+    for (int k = 0; k < 3; k++) stim.send(stim.reserved_word());
+    wait_quiet(8000);
+    check_hold(label, 1'b1, start);
+    while (cycle - effect < 3300) step();
+
+    // Read the result once tck runs again
+    tck_start();
+    note($sformatf("%s: tck parked for %0d cycles from the edge that leaves Update-IR", label, cycle - effect));
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(16, '0, value);
+    if (value[15:0] !== expected_status) begin
+      fail($sformatf("%s: MBIST_STATUS %h, expected %h", label, value[15:0], expected_status));
+    end else begin
+      note($sformatf("%s: MBIST_STATUS %h", label, value[15:0]));
+    end
+    bist_expected = 1'b0;
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Memory BIST, passing
+  // The stuck bit of u_cand_w2 is armed from power-up until +sram_fault_until_ns, for the
+  // first run only.
   task automatic test_mbist();
     int offsets [13] = '{0, 1, 10, 11, 12, 13, 14, 21, 22, 23, 24, 25, 27};
     longint start;
+
+    if (fault_name == "" || fault_until_ns == 0) fail("this run needs +sram_fault and +sram_fault_until_ns");
+
+    // tck has been idle since power-up, with trst_n asserted
+    note("tck idle from power-up: no memory BIST run starts after the sweep");
+    while (cycle - release_edge < 3300) begin
+      if (!hit_ready) begin
+        fail($sformatf("hit_ready fell %0d cycles after rst_n with tck idle since power-up", cycle - release_edge));
+        break;
+      end
+      step();
+    end
+    tck_start();
+
+    note("first run from power-up, with the stuck bit and tck parked");
+    bist_run_parked(STATUS_FAULT_W2, "first run from power-up");
+    if ($realtime >= fault_until_ns) fail($sformatf("the first run was read after %0d ns, when the stuck bit was cleared",
+                                                    fault_until_ns));
+    while ($realtime < fault_until_ns) step();
+
+    note("passing run right after the failing one, with tck parked");
+    bist_run_parked(STATUS_PASS, "passing run after a failing run");
 
     setup_probe();
     stim.slot_pool.delete();
@@ -2168,7 +2338,7 @@ module dre_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
-  // Memory BIST with a stuck bit in candidate way 2
+  // Memory BIST with a stuck bit in candidate way 2, armed at +sram_fault_from_ns
   longint bist_start_cycle = 0;
 
   task automatic bist_run_to_status(string label);
@@ -2191,7 +2361,17 @@ module dre_tb;
     string label;
     longint start;
 
-    if (fault_name == "") fail("this run needs +sram_fault");
+    if (fault_name == "" || fault_from_ns == 0) fail("this run needs +sram_fault and +sram_fault_from_ns");
+
+    note("passing run with tck running, before the stuck bit is armed");
+    bist_run_passing("run before the fault");
+    if ($realtime >= fault_from_ns) fail($sformatf("the passing run was read after %0d ns, when the stuck bit was armed",
+                                                   fault_from_ns));
+    while ($realtime < fault_from_ns) step();
+
+    note("MBIST_STATUS, then MBIST_RUN with the stuck bit and tck parked");
+    bist_run_parked(STATUS_FAULT_W2, "failing run after a passing run");
+
     setup_probe();
     for (int i = 0; i < 300; i++) stim.send_random_item();
     wait_quiet();
@@ -2592,6 +2772,8 @@ module dre_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("sram_fault=%s", fault_name));
+    void'($value$plusargs("sram_fault_from_ns=%d", fault_from_ns));
+    void'($value$plusargs("sram_fault_until_ns=%d", fault_until_ns));
     dre_report::test_name = test_name;
     sb = new();
     sb.debug = $test$plusargs("debug_events");
@@ -2600,6 +2782,9 @@ module dre_tb;
     ready_random = new(64'(seed) + 64'd1000);
     junk_random = new(64'(seed) + 64'd2000);
     cycle_limit = (test_name == "workload") ? 80000 : 400000;
+
+    // Keep tck idle from power-up in the memory BIST run, which checks that no run starts then
+    if (test_name == "mbist") tck_park = 1'b1;
 
     // Reset both domains from an unknown start
     #0.2;
