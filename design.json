@@ -5,6 +5,7 @@
     "rtl/dre_clock_gate.sv",
     "rtl/dre_sync.sv",
     "rtl/dre_reset_sync.sv",
+    "rtl/dre_trst_sync.sv",
     "rtl/dre_sram.sv",
     "rtl/dre_input.sv",
     "rtl/dre_hash.sv",

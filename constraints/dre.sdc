@@ -76,9 +76,15 @@ set done_sync [get_pins u_done_sync.sync_q1*/D]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $done_sync
 set_false_path -hold -from [get_clocks clk] -to $done_sync
 
-# Bound the fail flags into the TAP's copy to one clk cycle. They are final
-# before done rises and stay stable while it is high, and the copy is taken
-# when done leaves its synchronizer, at least one tck cycle later.
-set fail_copy [get_pins u_tap.fail_copy*/D]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $fail_copy
-set_false_path -hold -from [get_clocks clk] -to $fail_copy
+# Bound the fail flags into their tck synchronizer to one clk cycle, as above.
+# The TAP reads them only while the synchronized done is high.
+set fail_sync [get_pins u_fail_sync.sync_q1*/D]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $fail_sync
+set_false_path -hold -from [get_clocks clk] -to $fail_sync
+
+# Bound the TAP reset synchronizer's clear of the start level to one clk
+# cycle. The clear is released while the TAP is in Test-Logic-Reset, where the
+# start level's next state is 0, so its removal against tck is not checked.
+set start_clear [get_pins u_tap.mbist_start*/RESETN]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $start_clear
+set_false_path -hold -from [get_clocks clk] -to $start_clear

@@ -1,11 +1,11 @@
 # Scan insertion
 
 # Keep the synchronizers and the TAP off the chains. A scan mux would break the
-# two-stage structure of u_reset_sync, u_start_sync and u_done_sync, and the
-# TAP's registers run on tck, which shift mode does not use. None of them is a
-# DFFHQN today, so the list guards against a change of mapping.
+# two-stage structure of u_reset_sync, u_trst_sync, u_start_sync, u_done_sync
+# and u_fail_sync, and the TAP's registers run on tck, which shift mode does
+# not use.
 set scan_chain_count 16
-set scan_excluded {u_reset_sync.* u_start_sync.* u_done_sync.* u_tap.*}
+set scan_excluded {u_reset_sync.* u_trst_sync.* u_start_sync.* u_done_sync.* u_fail_sync.* u_tap.*}
 
 proc scan_excluded {name} {
   foreach pattern $::scan_excluded {

@@ -102,6 +102,8 @@ module dre
   logic                         mbist_done;
   logic                         mbist_done_sync;
   logic [RAMS-1:0]              mbist_fail;
+  logic [RAMS-1:0]              mbist_fail_sync;
+  logic                         start_rst_n;
 
   // Synchronize the core reset
   dre_reset_sync u_reset_sync (
@@ -475,12 +477,29 @@ module dre
     .fail       (mbist_fail)
   );
 
-  // Synchronize BIST done to tck
+  // Synchronize BIST done and fail flags to tck
   dre_sync u_done_sync (
     .clk   (tck),
     .rst_n (trst_n),
     .d     (mbist_done),
     .q     (mbist_done_sync)
+  );
+
+  dre_sync #(
+    .WIDTH (RAMS)
+  ) u_fail_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (mbist_fail),
+    .q     (mbist_fail_sync)
+  );
+
+  // Delay the TAP reset of the start level
+  dre_trst_sync u_trst_sync (
+    .clk         (clk),
+    .trst_n      (trst_n),
+    .test_mode   (test_mode),
+    .trst_n_sync (start_rst_n)
   );
 
   // Test access port
@@ -493,9 +512,10 @@ module dre
     .tdi         (tdi),
     .tdo         (tdo),
     .tdo_en      (tdo_en),
+    .start_rst_n (start_rst_n),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done_sync),
-    .mbist_fail  (mbist_fail)
+    .mbist_fail  (mbist_fail_sync)
   );
 
   // Tie off scan_out, which the flow rewires when it stitches the chains

@@ -218,15 +218,19 @@ module dre_mbist #(
 
   // Keep the result
   // Done and fail have no reset, because a core reset must not change a
-  // result that the TAP has not read yet.
+  // result that the TAP has not read yet. The fail flags clear in the first
+  // drain cycle, one edge after done, so that the TAP never samples done
+  // still high beside flags already cleared.
   always_ff @(posedge clk) begin
     if (run_begin) begin
       done_q <= 1'b0;
+    end else if (sweep_end && run_active_q) begin
+      done_q <= 1'b1;
+    end
+
+    if (phase_q == PHASE_DRAIN) begin
       fail_q <= '0;
     end else if (rst_n_sync) begin
-      if (sweep_end && run_active_q) begin
-        done_q <= 1'b1;
-      end
       fail_q <= fail_q | ram_mismatch;
     end
   end

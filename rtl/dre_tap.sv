@@ -9,6 +9,7 @@ module dre_tap #(
   input  logic            tdi,
   output logic            tdo,
   output logic            tdo_en,
+  input  logic            start_rst_n,
   output logic            mbist_start,
   input  logic            mbist_done,
   input  logic [RAMS-1:0] mbist_fail
@@ -50,8 +51,6 @@ module dre_tap #(
   logic [31:0]      idcode_shift_q;
   logic [15:0]      status_shift_q;
   logic             bypass_q;
-  logic             done_q;
-  logic [RAMS-1:0]  fail_copy_q;
   logic [15:0]      status_word;
   logic             dr_serial;
   logic             tdo_q;
@@ -149,7 +148,6 @@ module dre_tap #(
     if (!trst_n) begin
       ir_shift_q <= 4'd0;
       ir_q <= IR_IDCODE;
-      mbist_start_q <= 1'b0;
     end else begin
       if (state_q == CAPTURE_IR) begin
         ir_shift_q <= IR_CAPTURE;
@@ -159,38 +157,37 @@ module dre_tap #(
 
       if (state_q == TEST_LOGIC_RESET) begin
         ir_q <= IR_IDCODE;
-        mbist_start_q <= 1'b0;
       end else if (state_q == UPDATE_IR) begin
         ir_q <= ir_shift_q;
-        mbist_start_q <= ir_shift_q == IR_MBIST_RUN;
       end
     end
   end
 
-  // Copy fails when done rises
-  // The copy is cleared when done falls, so a status read during a run shows
-  // neither done nor the fails of the run before.
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      done_q <= 1'b0;
-      fail_copy_q <= '0;
-    end else begin
-      done_q <= mbist_done;
-      if (mbist_done && !done_q) begin
-        fail_copy_q <= mbist_fail;
-      end else if (!mbist_done && done_q) begin
-        fail_copy_q <= '0;
-      end
+  // Hold the start level while MBIST_RUN is the instruction
+  // The TAP reset reaches this register through u_trst_sync, at least three
+  // clk edges late, so that a start it follows at once is still sampled by
+  // u_start_sync. Test-Logic-Reset clears it at the next tck edge as well.
+  always_ff @(posedge tck or negedge start_rst_n) begin
+    if (!start_rst_n) begin
+      mbist_start_q <= 1'b0;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      mbist_start_q <= 1'b0;
+    end else if (state_q == UPDATE_IR) begin
+      mbist_start_q <= ir_shift_q == IR_MBIST_RUN;
     end
   end
 
   // Assemble the status word
+  // Done and the fail flags arrive through their own synchronizers and are
+  // read as levels, so a run that ends while tck is stopped is read once tck
+  // has run two cycles. The engine clears the flags one clk cycle after done
+  // falls, so a sample that still shows done holds that run's flags.
   always_comb begin
     status_word = '0;
-    status_word[0] = done_q;
-    status_word[1] = |fail_copy_q;
+    status_word[0] = mbist_done;
+    status_word[1] = mbist_done && |mbist_fail;
     for (int ram = 0; ram < STATUS_RAMS; ram++) begin
-      status_word[2 + ram] = fail_copy_q[ram];
+      status_word[2 + ram] = mbist_done && mbist_fail[ram];
     end
   end
 

@@ -110,7 +110,7 @@ awk '$1 ~ /^(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$/ {
     print inst, $1
   }' "$netlist" > "$work/storage.txt"
 [ -s "$work/storage.txt" ] || fail "no flops found in $netlist"
-excepted='^(u_reset_sync|u_start_sync|u_done_sync|u_tap)\.'
+excepted='^(u_reset_sync|u_trst_sync|u_start_sync|u_done_sync|u_fail_sync|u_tap)\.'
 echo "scan: $(wc -l < "$work/storage.txt") flops and latches in the netlist," \
   "$(grep -cE "$excepted" "$work/storage.txt") of them in the synchronizers and the TAP"
 

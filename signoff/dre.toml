@@ -45,11 +45,11 @@ scheme = "synchroniser"
 from = ["u_mbist.done*"]
 reason = "a level that stays high until the next start, through u_done_sync"
 
-# Memory BIST fail flags, copied by the TAP on the rising edge of the synchronized done
+# Memory BIST fail flags, from the core clock into the TAP
 [[crossing]]
-scheme = "qualified"
+scheme = "synchroniser"
 from = ["u_mbist.fail*"]
-reason = "the flags are final and held before done rises, and the TAP copies them only on the synchronized rising edge of done"
+reason = "flags final before done rises and cleared one clk cycle after done falls, each through u_fail_sync; the TAP reads them only while the synchronized done is high"
 
 # Core reset, retimed by u_reset_sync in functional operation
 [[crossing]]
@@ -69,7 +69,13 @@ reason = "test_mode bypasses the reset synchronizer so that the tester drives th
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 test reset, asynchronous on both edges to the TAP; it is released while tck is stopped or tms is high, so the TAP stays in Test-Logic-Reset"
+reason = "IEEE 1149.1 test reset, asynchronous on both edges to the TAP; it is released while tck is stopped or tms is high, so the TAP stays in Test-Logic-Reset. Into clk it clears only the first stage of u_trst_sync, whose three clocked stages retime both edges"
+
+# Retimed test logic reset, clearing the start level on tck
+[[crossing]]
+scheme = "other"
+from = ["u_trst_sync.*"]
+reason = "clears the start level asynchronously at the third or fourth clk edge after trst_n falls, after u_start_sync has sampled a start that the reset followed; it is released while the TAP is in Test-Logic-Reset, where the level's next state is 0"
 
 # Peak workload window of the workload run, after the tables are configured
 [power]
