@@ -17,8 +17,8 @@ The last column names the bench run (by its plusargs) or the flow or sign-off ch
    * - DR1
      - Six hits on slots 0, 4, 8, 12, 16 and 20 (all in bank 0) at edges 0 to 5 keep bank 0 read until edge 7, so no bank 0 write can issue before edge 8. With 8 write-back entries, each held two cycles after its write and reserved for the hits behind, a ninth entry is needed at edge 9 and admission stops. Random flows give six in a row on one bank about once in 1,000 hits, so the hit rate falls below 100%.
      - Serious
-     - 16 entries, one write to each idle bank every cycle, the buffer looked up at READ so that an entry is freed at its write edge, and the two previous merge results forwarded at MERGE. A stall now needs about 14 hits in a row on one bank.
-     - ``+test=workload`` (100.00% over 10,240 random hits) and ``+test=bank``. From an empty buffer, the bank run sends 40 hits in a row on distinct slots of each bank, and 64 hits of which three in four go to that bank. It reads each hit's HASH edge from its event word and replays the buffer by the plan's rules (16 entries, one reserved at admission, a write to every bank that ISSUE does not read). A run fails when a hit enters HASH with more than 16 entries reserved, when a hit is held with fewer than 14 reserved, when a run of more than 16 hits has no hold, or when ``hit_ready`` is low while fewer than two words wait in the input buffer. Every hit's event is checked and every context is read back afterwards. The plan states the hold only as about 14 hits in a row, so the exact hold edges are not asserted. On the current RTL the first hold is at the 17th hit of a run.
+     - 16 entries, one write to each idle bank every cycle, the buffer looked up at READ so that an entry is freed at its write edge, and the two previous merge results forwarded at MERGE. A stall now needs 17 hits in a row on distinct slots of one bank.
+     - ``+test=workload`` (100.00% over 10,240 random hits) and ``+test=bank``. From an empty buffer, the bank run sends 40 hits in a row on distinct slots of each bank, and 64 hits of which three in four go to that bank. It reads each hit's HASH edge from its event word and replays the buffer by the plan's rules (16 entries, one reserved at admission, a write to every bank that ISSUE does not read). A run fails when a hit enters HASH with more than 16 entries reserved, when a hit is held with fewer than 14 reserved, when a run of more than 16 hits has no hold, or when ``hit_ready`` is low while fewer than two words wait in the input buffer. Every hit's event is checked and every context is read back afterwards. The exact hold edge is not asserted. On the current RTL the first hold is at the 17th hit of a run, as the plan and *Straubing-DRE interface* state.
    * - DR2
      - At six ways each hit reserved 12 queue entries for 6 cycles, 72 against a queue of 64, so only five hits in six could enter (83%). Throughput must not change from 3 to 6 ways.
      - Serious
@@ -47,7 +47,7 @@ The last column names the bench run (by its plusargs) or the flow or sign-off ch
    * - DR7
      - A BIST run has ended with ``u_cand_w2`` failing, and done has reached the TAP. A core reset 10 ns before the Capture-DR of MBIST_STATUS cleared done and the fail flags while the TAP's synchronized done was still high, so the TAP captured done with no failure.
      - Serious
-     - Done and the fail flags are cleared only by the next start, never by ``rst_n``. The TAP copies the fail flags when its synchronized done rises, and MBIST_STATUS reads that copy.
+     - Done and the fail flags are cleared only by the next start, never by ``rst_n``, and MBIST_STATUS reads them through the TAP's synchronizers (see DR22).
      - ``+test=mbist_fault``: a fault in ``u_cand_w2`` read back as 0x1003 with a core reset at each of 31 ``clk`` offsets around the status capture.
    * - DR8
      - At four ways the macro row needs 290.6 um and the core is 290.9 um wide, so the row fits only while synthesis gives at least 5,954 um2 of cells. At six ways 14 macros need 338 um, and 54% utilization gives a core about 326 um wide.
@@ -122,16 +122,16 @@ The worst setup paths of run r05e started at the hit port and ended in the reser
    * - DR19
      - A hit that cuts a record-write packet short and gives four words transfers its last word at edge 11. The cause 4 event takes the ISSUE slot at edge 1, the hit issues at edge 2, and its words transfer at edges 8 to 11. This exceeds the 10-cycle bound of the statement of work. The design before the change behaved the same.
      - Minor
-     - None in release 1.0, whose interface states the case as the only one without contention that misses the bound. Release 1.1 decodes such a hit at once and turns the empty slot ahead of it into the cause 4 event at READ, so no second ISSUE slot is needed (DR21 below).
-     - Release 1.0: ``+test=config`` asserts edges 8 to 11 for a four-word hit that cuts a packet after one and after two words. Release 1.1: the patched ``+test=config`` asserts the cause 4 event at edge 6 and the hit's words at 7 to 10, and fails on release 1.0's RTL.
+     - None in release 1.0, whose interface stated the case as the only one without contention that misses the bound. From release 1.1 on, such a hit is decoded at once and the empty slot ahead of it becomes the cause 4 event at READ, so no second ISSUE slot is needed (DR21 below).
+     - ``+test=config`` asserts the cause 4 event at edge 6 and the hit's words at 7 to 10 for a four-word hit that cuts a packet after one and after two words, and fails on release 1.0's RTL (run r16).
    * - DR20
      - The change was described as leaving coverage and mutants unchanged before any coverage or mutant run had been made on it.
      - Minor
      - Sign-off's coverage and mutant checks were run on the changed RTL.
      - Sign-off of the sources (``--only lock,design,bench,coverage,mutants``) on the changed RTL.
 
-Release 1.1
------------
+Cut-packet change
+-----------------
 
 The change of release 1.1, which decodes a hit that cuts a packet short at once, was reviewed in the same way from the statement of work, the interface and the changed plan, before its RTL was written. The cut cases were worked through edge by edge: a cut after the header and after the first data word, back to back and after idle cycles, a nearly full queue with ``evt_ready`` low, a core reset in the cycle of the cut, a chained bucket behind the cutting hit and ahead of the packet, a cutting hit with field code 6 or 7, and a header that cuts a packet followed by a hit that cuts the new one. One fault was shown.
 
@@ -148,5 +148,29 @@ The change of release 1.1, which decodes a hit that cuts a packet short at once,
      - In an idle block, a record header transfers at edge 0, a hit that cuts its packet at edge 1, and a hit Y at edge 2. HASH takes no word at edge 2, because the plan held admission for a cycle after every cut, so Y enters HASH at edge 3 and its four words transfer 8 to 11 cycles after its own transfer. Admission at edge 2 reads a count without the cutting hit's five words, and taking Y could need at most 0 + 5 + 4 words. Release 1.0 behaved the same.
      - Minor
      - Behind a hit that cuts a packet short, HASH takes the next word at once while the count, as loaded at the edge before, is 23 or less (23 + 5 + 4 = 32). Behind a header or a word of type 3 that cuts a packet, the next word still waits for the second decode.
-     - The patched ``+test=config``: the hit behind a cutting hit presents its first word at edge 6 and transfers every word by edge 10, and the nearly full queue cases at fills of 20 to 27 words check every transfer edge against the bench's model of admission.
+     - ``+test=config``: the hit behind a cutting hit presents its first word at edge 6 and transfers every word by edge 10, and the nearly full queue cases at fills of 20 to 27 words check every transfer edge against the bench's model of admission.
 
+Memory BIST crossing
+--------------------
+
+Two faults of the crossing between the TAP and the memory BIST engine were found in the logic that releases 1.0 and 1.1 share, each with a failing bench case (run r20). They are mended in release 1.2 (see *Straubing-DRE plan*, Clocks, resets and modes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR22
+     - A run that starts and ends while ``tck`` is parked in Run-Test/Idle leaves MBIST_STATUS at the result of the run before, or of power-up. The TAP copied the fail flags when it saw the synchronized done rise and cleared them when it saw done fall, and a whole run can fall between two ``tck`` edges. A failing SRAM then reads as passed. When MBIST_RUN is loaded again during a run, done is high for one cycle, and a ``tck`` edge that catches it copied flags that the second start had already cleared.
+     - Major
+     - The TAP reads done and the fail flags as levels through their own synchronizers and shows the flags only while the synchronized done is high. The engine clears the flags one edge after done.
+     - ``+test=mbist_fault`` (a failing run after a passing one with ``tck`` parked reads 0x1003), ``+test=mbist`` (the first run from power-up and a passing run after a failing one, both with ``tck`` parked), and the same ``+test=mbist`` from all-ones starts in ``scripts/bench.sh``.
+   * - DR23
+     - ``trst_n`` falling less than one ``clk`` cycle after the ``tck`` edge at which MBIST_RUN takes effect cancels the run, because it cleared the start level before ``u_start_sync`` sampled it. The tester then reads the earlier run's passing status.
+     - Major
+     - ``trst_n`` clears the start level through ``u_trst_sync``, at the third ``clk`` edge after it falls at the earliest.
+     - ``+test=tap``: falls 5 to 890 ps after the edge, just after the next ``clk`` edge and after ``clk`` edges 1 to 28 each give a whole run, and falls ahead of the edge give none.

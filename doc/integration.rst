@@ -119,7 +119,7 @@ Every signal pin is 0.24 um deep and 0.024 um wide. The budgets below are the de
 
 The 365 ps on the hit inputs assumes that the match engines abut the west edge and launch from registers close to it. The flow-action block may be farther away, because the event outputs leave 455 ps outside and come straight from the block's output buffer at the east edge, and ``evt_ready`` loads only the registers of that buffer.
 
-Without back-pressure, every event word of a hit transfers within 10 ``clk`` cycles of the hit's transfer, which fits the flow-action block's window. An event carries the flow tag of its slot, so the flow-action block can drop events of a slot's earlier flow. The match engines must keep a word and its ``hit_valid`` until it transfers, and may send one word a cycle.
+Without contention, as *Straubing-DRE interface* defines it in Throughput and latency, every event word of a hit transfers within 10 ``clk`` cycles of the hit's transfer, which fits the flow-action block's window. An event carries the flow tag of its slot, so the flow-action block can drop events of a slot's earlier flow. The match engines must keep a word and its ``hit_valid`` until it transfers, and may send one word a cycle.
 
 Clocks
 ------
@@ -310,7 +310,7 @@ Resets
      - 1 ``tck`` cycle
      - Asynchronous reset of the TAP to Test-Logic-Reset. The core is not changed.
 
-``hit_ready`` and ``evt_valid`` are gated by the reset synchronizer's registered output and change only just after a rising edge of ``clk``. Words still transfer for up to two edges after ``rst_n`` falls and are then lost, and no word transfers while the core is in reset. At power-up, ``hit_ready`` and ``evt_valid`` are undefined until just after the second rising edge of ``clk`` at which ``rst_n`` is low, so hold ``rst_n`` low with ``clk`` running before you rely on them.
+``hit_ready`` and ``evt_valid`` are gated by the reset synchronizer's registered output and change only just after a rising edge of ``clk``. Words still transfer for up to two edges after ``rst_n`` falls and are then lost, and no word transfers while the core is in reset. At power-up, ``hit_ready`` and ``evt_valid`` are undefined until just after the second rising edge of ``clk`` at which ``rst_n`` is low, so hold ``rst_n`` low with ``clk`` running before you rely on them. Hold ``trst_n`` low as well for at least three ``clk`` edges of that time, so that no memory BIST run starts at power-up.
 
 After ``rst_n`` rises, the core leaves reset just after the third or fourth rising edge of ``clk`` and sweeps every SRAM in 256 cycles. ``hit_ready`` rises within 270 ``clk`` cycles of the rising edge of ``rst_n``, and a word may be sent in the first cycle that it is high. The candidate tables and seeds must then be configured again. You can assert either reset alone, in any cycle. The exact rules are in *Straubing-DRE interface*, sections Core reset and Test access port.
 

@@ -275,7 +275,7 @@ Every table entry is zero after a core reset and after a memory BIST run.
 Configuration packets
 ---------------------
 
-A record write is a header and two data words, and a seed write is a header alone. A packet ends with its last word. Each packet is answered by exactly one event word, which is an acknowledgement when the packet was written and an error otherwise. The answer is queued in stream order with the events of the hits around it.
+A record write is a header and two data words, and a seed write is a header alone. A header with an unknown opcode is a packet of one word, answered by its cause 2 error, so a data word behind it is refused with cause 6. A packet ends with its last word. Each packet is answered by exactly one event word, which is an acknowledgement when the packet was written and an error otherwise. The answer is queued in stream order with the events of the hits around it.
 
 A record write is checked when its last word arrives. It is refused with error cause 5, and nothing is written, when the way is ``WAYS`` or above, the count is above 4, or the trigger field or the field of a required hit below count is 6 or 7. A seed write is refused with cause 5 when the row is beyond its function's last row.
 
@@ -349,7 +349,7 @@ Event words leave in stream order. All events of a word, and the answer to a pac
 Throughput and latency
 ----------------------
 
-Latency is counted from the edge at which a word transfers on the hit stream (edge 0) to the edge at which an event word transfers on the event stream. A hit that finds the input buffer empty while admission is open goes straight into the pipeline. Its first event word is presented at edge 6 (``evt_valid`` is high with that word from edge 6) and transfers at edge 7 when ``evt_ready`` is high. Without back-pressure and without events of other words ahead of it, the words of one hit transfer at edges 7, 8, 9 and 10 at most, so the latency of every event word is 10 cycles or less. This includes a hit that cuts a packet short.
+Latency is counted from the edge at which a word transfers on the hit stream (edge 0) to the edge at which an event word transfers on the event stream. A hit that finds the input buffer empty while admission is open goes straight into the pipeline. Its first event word is presented at edge 6 (``evt_valid`` is high with that word from edge 6) and transfers at edge 7 when ``evt_ready`` is high. Without contention, the words of one hit transfer at edges 7, 8, 9 and 10 at most, so the latency of every event word is 10 cycles or less. This includes a hit that cuts a packet short.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +391,7 @@ Latency is counted from the edge at which a word transfers on the hit stream (ed
      - 6
      - 7
 
-A word that transfers while an earlier word still waits in the input buffer enters the pipeline one cycle later for each word ahead of it, and its events are later by as many cycles. This happens only under contention, which means behind a chained bucket or a cut-short packet in continuous traffic, or while admission is held.
+A word that transfers while an earlier word still waits in the input buffer enters the pipeline one cycle later for each word ahead of it, and its events are later by as many cycles. This happens only under contention, which means behind a chained bucket or a cut-short packet in continuous traffic, or while admission is held. A word that HASH takes at its transfer edge in the cycle after a hit whose bucket chains enters the pipeline one cycle later too, because the chain read keeps it in HASH.
 
 A header or a word of type 3 that cuts a packet short waits one cycle behind the cause 4 event even in an idle block, because that event then takes a pipeline slot of its own ahead of the word. The word behind it then enters the pipeline one cycle later as well. A hit that cuts a packet short does not wait, and the word behind it enters at once while the reservation count is 23 or less (see `Admission`_).
 
@@ -445,7 +445,7 @@ The reservation count holds the words that wait in the event queue and the words
 
 A slot's reservation is added at the edge at which its word leaves HASH. That is the edge after the word was taken, or one edge later for each cycle in which a chain read holds the word. A word that cuts a packet short gives two reservations. For a hit, both are added at the edge after the hit was taken (five words, or two for a hit refused with cause 3), and the cause 4 event's word is released one edge earlier than the hit's own, with the empty slot that carries it. For any other word, the cause 4 event's slot is added at the edge after the word was taken, and the word's own slot one edge later. A reservation is otherwise released five edges after it was added, at the edge at which the slot's words are written into the event queue or moved into the output buffer. A hit whose bucket chains releases two words at that edge and the other two one edge later, with its chained bucket's words. The words of a slot that stay in the queue are counted from the edge of its release.
 
-The queue moves one word into the output buffer at every edge at which the output buffer held fewer than two words, whether ``evt_ready`` is high or not. A new event word goes straight into the output buffer when the queue is empty and the output buffer has room. With ``evt_ready`` held low, the first two event words therefore fill the output buffer, and every later word waits in the queue and stays in the count.
+The queue moves one word into the output buffer at every edge at which the output buffer held fewer than two words, whether ``evt_ready`` is high or not. When the queue is empty and the output buffer has room, the first new event word goes straight into the output buffer. At most one word enters the output buffer at an edge. With ``evt_ready`` held low, the first two event words therefore fill the output buffer, and every later word waits in the queue and stays in the count.
 
 The bound of 24 is the queue's 32 words less four for the word in HASH and four for the word being taken, because neither is counted yet and each can be a hit. A word that cuts a packet short needs five with its cause 4 event. Only a record header or a first data word can be in HASH ahead of it, and those reserve none, so the two words never need more than eight. Behind a hit that cuts a packet short, the word being taken comes on top of the hit's five words, which the count loaded at the same edge does not hold yet, so the bound is one word lower there: 23 + 5 + 4 = 32.
 
@@ -468,14 +468,14 @@ No transfer is taken at edge S + 2 or later, so no register behind a port takes 
 
 The TAP and the memory BIST result (done and fail flags) are not changed by a core reset. If a memory BIST run was in progress, it is aborted, and it starts again once the reset has ended for as long as MBIST_RUN stays the current instruction.
 
-After ``rst_n`` rises, the core leaves reset just after the third or fourth rising edge of ``clk``, and an initialisation sweep clears every context and every table entry in 256 cycles. ``hit_ready`` rises within 270 ``clk`` cycles of the rising edge of ``rst_n``, and a word may be sent in the first cycle that ``hit_ready`` is high. When MBIST_RUN is still the current instruction, the memory BIST run starts again after the sweep, and ``hit_ready`` stays low until it ends, under 3,300 cycles after the rising edge of ``rst_n``.
+After ``rst_n`` rises, the core leaves reset just after the third or fourth rising edge of ``clk``, and an initialisation sweep clears every context and every table entry in 256 cycles. ``hit_ready`` rises within 270 ``clk`` cycles of the rising edge of ``rst_n``, and a word may be sent in the first cycle that ``hit_ready`` is high, and HASH takes it at its transfer edge, because admission is open from that cycle. When MBIST_RUN is still the current instruction, the memory BIST run starts again after the sweep, and ``hit_ready`` stays low until it ends, under 3,300 cycles after the rising edge of ``rst_n``.
 
 With ``test_mode`` high, the synchronizer is bypassed and ``rst_n`` acts directly, also on ``hit_ready`` and ``evt_valid``, so that scan patterns control it.
 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 on ``tck``. ``trst_n`` resets it asynchronously to Test-Logic-Reset, and must be held low for at least one ``tck`` cycle. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is high only in Shift-IR and Shift-DR. A TAP reset alone changes nothing in the core, and it clears the TAP's copy of the memory BIST result, which is taken again from the held result two ``tck`` cycles later.
+The TAP follows IEEE 1149.1 on ``tck``. ``trst_n`` resets it asynchronously to Test-Logic-Reset, and must be held low for at least one ``tck`` cycle. At power-up, ``trst_n`` must be low for at least three rising edges of ``clk`` while ``rst_n`` is low, so that no memory BIST run starts. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and ``trst_n`` clears ``tdo_en`` at once. ``tdo_en`` is high only in Shift-IR and Shift-DR. A TAP reset alone changes nothing in the core, and a run that MBIST_RUN has started goes on whenever ``trst_n`` falls after the instruction took effect. MBIST_STATUS reads zero for two ``tck`` cycles after a TAP reset, and then the held result again.
 
 The instruction register has 4 bits and captures 0001 in Capture-IR. Test-Logic-Reset loads IDCODE.
 
@@ -524,16 +524,16 @@ MBIST_STATUS layout:
 Memory BIST
 -----------
 
-A run starts when MBIST_RUN becomes the current instruction. The instruction takes effect at the rising edge of ``tck`` that leaves Update-IR, half a cycle after the falling edge at which IEEE 1149.1 updates it, and the difference cannot be seen at the pins. A later run needs another instruction in between, or a core reset, after which the core sees MBIST_RUN as a new start. Loading another instruction during a run does not stop it. The core then:
+A run starts when MBIST_RUN becomes the current instruction. The instruction takes effect at the rising edge of ``tck`` that leaves Update-IR, half a cycle after the falling edge at which IEEE 1149.1 updates it, and the difference cannot be seen at the pins. A later run needs another instruction in between, or a core reset, after which the core sees MBIST_RUN as a new start. Loading another instruction during a run does not stop it. MBIST_RUN loaded again during a run starts a second run as soon as the first ends. The core then:
 
 1. stops admission, so ``hit_ready`` falls once the input buffer is full, and waits until no word is in the pipeline;
 2. runs March C- on every SRAM in parallel, {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}, with all-zero and all-one words, and sets the fail flag of each SRAM that reads a wrong bit;
-3. clears every SRAM and the write-back buffer, as after a core reset, and sets done;
+3. clears every SRAM and the write-back buffer, as after a core reset, and sets done at the edge before the first edge at which HASH can take a word again;
 4. resumes admission.
 
 Events already queued leave as usual throughout the run.
 
-A run takes under 3,000 ``clk`` cycles. Done and the fail flags are cleared only by the next start, so they are undefined from power-up until the first run. The TAP's copy of the fail flags is cleared when the synchronized done falls, so MBIST_STATUS reads zero during a run. The TAP copies the fail flags when its synchronized done rises, and MBIST_STATUS reads that copy, so a core reset cannot change a status read. The flow contexts and the candidate table are zero after a run, and the seeds are kept.
+A run takes under 3,000 ``clk`` cycles. Done and the fail flags are cleared only by the next start, and a core reset changes neither, so they are undefined from power-up until the first run. MBIST_STATUS reads done and the fail flags as they stood two ``tck`` cycles before Capture-DR, with every fail bit read as zero while done is clear. It therefore reads zero during a run, and the run's result once done has had two ``tck`` cycles to reach the TAP, however ``tck`` ran during the run. A run keeps an open record write, and its remaining data words write into the cleared table. The flow contexts and the candidate table are zero after a run, and the seeds are kept.
 
 Requests that meet
 ------------------
@@ -550,7 +550,7 @@ Requests that meet
    * - A flow-start hit right behind a hit of its slot
      - The earlier hit's event carries the old flow tag, the flow-start hit's the new one
    * - Hits on one context bank in many consecutive cycles
-     - Served in order. Admission may pause when one bank takes most of the hits over a few dozen cycles (for example 17 of 24), because each bank drains one buffer entry a cycle only while it is not read
+     - Served in order. From an empty write-back buffer, HASH takes 16 hits in a row on distinct slots of one bank and holds the 17th. Admission may also pause when one bank takes most of the hits over a few dozen cycles (for example 17 of 24), because each bank drains one buffer entry a cycle only while it is not read
    * - A hit behind a record write to its bucket
      - Reads the new record
    * - A seed write between two hits

@@ -145,7 +145,7 @@ Each merge result is written into the write-back buffer one edge after MERGE, in
 Write-back buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A hit reserves one buffer entry at admission. A bank that is read at every ISSUE edge cannot be written, so during a run of hits on one bank each hit of the run holds its own entry. With 16 entries, two are left for the other banks' dirty entries, which drain at one write a bank in every cycle. Admission therefore stops only after about 14 hits in a row on one bank. Runs of 14 in a row alone have a probability of (1/4)^13, about 1.5 x 10^-8 a hit. A burst that gives one bank most of the hits (for example 17 of 24) also fills the buffer. A cycle model of the buffer with uniform random slots gave about one held cycle per 10^6 hits, so the workload run measures 100% on most seeds and 99.98% or 99.99% on a few (see *Straubing-DRE interface*, Throughput and latency). An 8-entry buffer, by comparison, stops after about six in a row, which random traffic gives about once in 1,000 hits.
+A hit reserves one buffer entry at admission. A bank that is read at every ISSUE edge cannot be written, so during a run of hits on one bank each hit of the run holds its own entry. Admission counts the entries in use and the hits in the pipeline that can still take one, as loaded at the edge before, and keeps two entries beyond them for the hit in HASH and the hit being taken, which the count does not hold yet. From an empty write-back buffer, HASH takes 16 hits in a row on distinct slots of one bank and holds the 17th. Dirty entries of the other banks drain at one write a bank in every cycle in which the bank is not read, so they hold entries only briefly. Runs of 17 in a row alone have a probability of (1/4)^16, about 2.3 x 10^-10 a hit. A burst that gives one bank most of the hits (for example 17 of 24) also fills the buffer. A cycle model of the buffer with uniform random slots gave about one held cycle per 10^6 hits, so the workload run measures 100% on most seeds and 99.98% or 99.99% on a few (see *Straubing-DRE interface*, Throughput and latency). An 8-entry buffer, by comparison, stops after about six in a row, which random traffic gives about once in 1,000 hits.
 
 Chain read
 ~~~~~~~~~~
@@ -215,7 +215,17 @@ Clocks, resets and modes
      - 20 ns
      - Test access port, asynchronous to ``clk``
 
-The two clocks meet only in three places: the BIST start level from the TAP into ``clk`` (``u_start_sync``), the done level from the engine into ``tck`` (``u_done_sync``), and the fail flags, which the TAP copies when its synchronized done rises and which do not change while done is high. Each synchronizer is two flip-flops with nothing between them, and the constraints give every crossing a bound rather than a false path.
+The two clocks meet in four places:
+
+- the BIST start level from the TAP into ``clk`` (``u_start_sync``);
+- the done level and the twelve fail flags from the engine into ``tck`` (``u_done_sync`` and ``u_fail_sync``);
+- ``trst_n`` into ``clk`` (``u_trst_sync``, built like the core reset synchronizer with one more stage), whose output clears the start level.
+
+Each ``dre_sync`` is two flip-flops with nothing between them, and the constraints give every crossing a bound rather than a false path.
+
+The start level is high from the ``tck`` edge at which MBIST_RUN takes effect until another instruction takes effect or the TAP is reset, so it lasts at least one ``tck`` cycle (22 ``clk`` cycles). A TAP reset reaches it through ``u_trst_sync``, whose first stage ``trst_n`` clears asynchronously and whose three further stages retime the clear, so the level is cleared at the third ``clk`` edge after ``trst_n`` falls at the earliest. ``u_start_sync`` has sampled it at the second edge, more than a cycle after it rose, however soon after the instruction the reset came. At power-up, ``trst_n`` must be low for three ``clk`` edges while ``rst_n`` is low, which the minimum of one ``tck`` cycle gives. The clear is released while the TAP is in Test-Logic-Reset, where the level's next state is 0, so its removal against ``tck`` is not timed.
+
+The TAP reads done and the fail flags as levels, each through its own synchronizer, and shows the flags only while the synchronized done is high. No ``tck`` edge has to see a change of done, so a run that starts and ends while ``tck`` is stopped is read correctly two ``tck`` cycles after ``tck`` runs again. The engine sets done about 256 cycles after the last read that can set a fail flag, and clears the flags in the first drain cycle, one edge after it clears done at the start of the next run. A sample that still shows done high therefore holds that run's flags, even at the edge at which a second run starts.
 
 Clock gates are ``dre_clock_gate`` instances of the kit's ICG, used on the wide registers that load under an enable (write-back buffer entries, event queue entries, the context and candidate read registers and the merge register). Their test enable is tied to ``scan_en``. The hash seed rows load under a plain enable instead, because the H3 functions read each row's next value from its enable multiplexer (see `Configuration ordering`_).
 
@@ -304,7 +314,7 @@ For two or three edges after ``rst_n`` falls, until ``rst_n_sync`` falls, the bl
 
 The specified minimum of ``rst_n`` is 5 ``clk`` cycles. The first edge after the fall can come too soon for the second stage to count, the second and third stages take two edges, and every core register is at its reset value by the fourth rising edge after the fall. The fifth edge is spare, so the core is in reset before ``rst_n`` rises. Registers behind clock gates need no extra edge, because ``rst_n_sync`` opens their gates from a register, in time for the same edge as the other registers.
 
-``trst_n`` resets the TAP and the ``tck`` side of ``u_done_sync`` asynchronously, and must be low for at least one ``tck`` cycle. The memory BIST done and fail flags are cleared by neither reset, only by the next start, so that a core reset during a status read cannot change the result. What each reset does alone is given in *Straubing-DRE interface*, sections Core reset and Test access port.
+``trst_n`` resets the TAP, ``u_done_sync`` and ``u_fail_sync`` asynchronously, and must be low for at least one ``tck`` cycle. It reaches the start level only through ``u_trst_sync`` (see `Clocks, resets and modes`_). The memory BIST done and fail flags are cleared by neither reset, only by the next start, so that a core reset during a status read cannot change the result. What each reset does alone is given in *Straubing-DRE interface*, sections Core reset and Test access port.
 
 Modes
 ~~~~~
@@ -331,7 +341,7 @@ The memory BIST select leaves the engine through one buffer for each SRAM, ``u_m
 Design for test
 ---------------
 
-Every core register is on one of 16 scan chains, balanced to within one flip-flop and stitched in placement order after global placement. Flip-flops are swapped for the kit's scan flip-flop after floorplanning. That cell has only an inverted output, so a chain can invert, and the chain list records the polarity of every chain for the shift simulation. The reset synchronizer, the two stages of each ``dre_sync`` and the TAP's registers on ``tck`` are left off the chains, and no chain ends on a synchronizer's first stage. With ``test_mode`` high the reset synchronizer is bypassed, so that scan patterns control the core reset.
+Every core register is on one of 16 scan chains, balanced to within one flip-flop and stitched in placement order after global placement. Flip-flops are swapped for the kit's scan flip-flop after floorplanning. That cell has only an inverted output, so a chain can invert, and the chain list records the polarity of every chain for the shift simulation. The reset synchronizers, the two stages of each ``dre_sync`` and the TAP's registers on ``tck`` are left off the chains, and no chain ends on a synchronizer's first stage. With ``test_mode`` high the reset synchronizer is bypassed, so that scan patterns control the core reset.
 
 Memory BIST runs March C- at speed on all SRAMs in parallel, with a comparator and a fail flag for each SRAM. A run reads or writes every word ten times (2,560 cycles), then sweeps the SRAMs (256 cycles), so it ends in under 3,000 cycles. It is started and read through the TAP, whose instructions and status layout are in *Straubing-DRE interface*, sections Test access port and Memory BIST.
 
@@ -714,10 +724,10 @@ Two more changes follow from the func timing of run r05 at SS on extracted paras
 
 A further change follows from the sign-off of run r05e at SS, whose worst setup path (-152.1 ps) ran from ``hit_data[53]`` through the admission decode into ``u_event.reserved[5]``, ahead of the hit port's paths into ``u_input.count`` and the configuration registers. HASH now loads the word as it arrives and decodes it a cycle later, and admission is decided from registers and the chain read (see `Pipeline`_ and `Admission and reservations`_), so the port reaches only registers at the west edge. Synthesis of this change (commit 2d3b47e) gave 53,011 standard cells in runs r09 and r10 and 52,999 in run r14e, at 53.91% utilization in the fixed outline.
 
-Release 1.1 ECO
----------------
+Cut-packet ECO
+--------------
 
-Release 1.1 changes only the decode of a hit that cuts a packet short (see `Configuration ordering`_ and `Admission and reservations`_). The change is made as an ECO on release 1.0's routed database, so that the floorplan, the grid, the clock trees, every register and nearly every wire stay as signed off. The RTL change is a patch to a copy of the sources, and the gate change is written by hand from it (eco/cut_hit.tcl), because synthesis of the patched RTL gives a different netlist throughout. Sign-off's equivalence check proves the gate change against the synthesis of the patched copy.
+The change that decodes a hit that cuts a packet short at once (see `Configuration ordering`_ and `Admission and reservations`_) was first built as an ECO on release 1.0's routed database, as release 1.1, which was signed off but never released. Release 1.2 carries the change in its RTL and is laid out anew, so the ECO's scripts and patches in ``eco/`` and its configuration ``signoff/dre_eco.toml`` are outside the build and CI. They run at commit 5cccdd8, where ``make signoff-eco`` rebuilds release 1.1 on release 1.0's final database. The rest of this section describes that ECO. The RTL change is a patch to a copy of the sources, and the gate change is written by hand from it (eco/cut_hit.tcl), because synthesis of the patched RTL gives a different netlist throughout. Sign-off's equivalence check proves the gate change against the synthesis of the patched copy.
 
 The gate change has these parts:
 
