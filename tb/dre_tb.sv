@@ -2148,10 +2148,15 @@ module dre_tb;
   // Memory BIST with tck parked
   // tck stops low in Run-Test/Idle after the edge that leaves Update-IR of MBIST_RUN and
   // runs again 3,300 clk cycles later, so the TAP sees done neither fall nor rise.
-  task automatic bist_run_parked(bit [15:0] expected_status, string label);
+  // With resets_parked, trst_n and then rst_n are pulsed before tck runs again. No tck
+  // edge reaches Test-Logic-Reset, so only trst_n itself can clear the start level, and
+  // a level left high would start another run after the core reset.
+  task automatic bist_run_parked(bit [15:0] expected_status, string label, bit resets_parked = 1'b0);
     bit [63:0] value;
     longint start;
     longint effect;
+    string reset_label;
+    bit ready_held;
 
     tap_ir(IR_MBIST_RUN);
     start = tap_mark_cycle;
@@ -2166,9 +2171,38 @@ module dre_tb;
     check_hold(label, 1'b1, start);
     while (cycle - effect < 3300) step();
 
+    // Reset the TAP, then the core, with MBIST_RUN current and tck still parked
+    if (resets_parked) begin
+      reset_label = {label, ", trst_n then rst_n with tck parked"};
+      note($sformatf("%s: trst_n for %0.0f ns, then rst_n for %0d cycles", reset_label, TCK_PERIOD_NS,
+                     RESET_MIN_CYCLES));
+      bist_expected = 1'b0;
+      pulse_reset(RESET_TAP, 0.0);
+      pulse_reset(RESET_CORE, 0.0);
+
+      // Hold until a restarted run would have ended
+      // Step once first, so that the monitor has taken the release edge of this reset.
+      step();
+      ready_held = 1'b1;
+      while (cycle - release_edge < 3300) begin
+        if (hit_ready !== 1'b1 && cycle - release_edge > 270) begin
+          fail($sformatf("%s: hit_ready %b %0d cycles after rst_n, expected 1 with no run", reset_label, hit_ready,
+                         cycle - release_edge));
+          ready_held = 1'b0;
+          break;
+        end
+        step();
+      end
+      if (ready_held) begin
+        note($sformatf("%s: hit_ready rose %0d cycles after rst_n and stayed high for %0d cycles", reset_label,
+                       last_ready_rise, cycle - release_edge - last_ready_rise));
+      end
+    end
+
     // Read the result once tck runs again
     tck_start();
     note($sformatf("%s: tck parked for %0d cycles from the edge that leaves Update-IR", label, cycle - effect));
+    if (resets_parked) check_idcode(reset_label);
     tap_ir(IR_MBIST_STATUS);
     tap_dr(16, '0, value);
     if (value[15:0] !== expected_status) begin
@@ -2206,8 +2240,8 @@ module dre_tb;
                                                     fault_until_ns));
     while ($realtime < fault_until_ns) step();
 
-    note("passing run right after the failing one, with tck parked");
-    bist_run_parked(STATUS_PASS, "passing run after a failing run");
+    note("passing run right after the failing one, with tck parked, then trst_n and rst_n before tck runs again");
+    bist_run_parked(STATUS_PASS, "passing run after a failing run", 1'b1);
 
     setup_probe();
     stim.slot_pool.delete();
