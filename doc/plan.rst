@@ -263,6 +263,7 @@ The tree is built in three steps.
    Clusters of 12 add a level of the tree in places, which widens the spread, so 16 within 40 um are used. The builder closes a few free leaves with sinks from both ends of the block. On run r11's placement two leaves spanned about 115 um, and the four context read registers at the far end of one of them routed at 62.3 ps at TT. A register more than 50 um from the median of its leaf's registers is therefore moved to the nearest other leaf of the same tree that drives fewer than 20 sinks (15 registers on run r11's placement).
 2. The builder gives macros a tree of their own, which clocked the SRAMs about 170 ps ahead of the registers. The SRAM clock pins are therefore taken off the clock net before the tree is built and hung on the register tree after it. Each SRAM is driven through two buffers, the first on the net one level above the nearest free leaf buffer and the second in the channel beside the clock pin, which is at the north end of the macro, about 100 um from the logic.
 3. Each gated branch and each SRAM branch is then brought to the mean register arrival at SS. An SRAM that arrives late has its first buffer moved up the tree one level at a time, and a branch that arrives early gets BUFx4 delay buffers in front of its clock gate or SRAM pin, as long as each buffer brings its mean closer to the target. A delay buffer adds about 27 ps in front of a clock gate and 45 ps in front of an SRAM.
+4. An SRAM whose first buffer moves two levels up the tree can end with that buffer at the south edge of the core and a trunk of over 250 um to the second. In run r21 the trunk of ``sram_clkbuf_5`` (``u_ctx_b2_lo``) read 341 ps at the second buffer at SS, over the kit's 320 ps. After detailed routing, the trunk stage (flow/trunk.tcl) therefore puts a repeater of the first buffer's cell halfway along every trunk over 290 ps, below the macro row, and routes again. The incremental global router plans only the two halves anew, but the detailed router then routes every net again along its guides, so the stage takes about as long as the route stage (run r22).
 
 Release 1.0's routed tree misses the spread target. On run r15's final database the clock report reads, on extracted parasitics:
 
@@ -681,7 +682,7 @@ On run r11's routed database the hold swaps changed 432 cells in two rounds. The
      - -19.7 ps
      - -6.3 ps
 
-The FF misses left are SRAM inputs whose cells are all RVT already, such as ``u_mbist.g_ram[8].bus_addr_q[5]`` into ``u_cand_w0`` (the SRAM's clock arrives 65 ps after the register's), and scan shift paths whose launching register is RVT. Each of them is a skew between two branches, so the stage then swaps clock buffers, which also keep their pins. For each path under 1 ps of hold slack at FF it tries, one buffer at a time, the buffers from the capturing register or SRAM up to the first cell that is not a buffer one flavour faster, and those of the launching register one flavour slower. A swap stays only if the endpoint gains, the worst hold slack and the number of hold paths under 1 ps get no worse, setup and its total negative slack get no worse, no setup path falls under 5 ps, and the register and SRAM clock pins that the buffer drives stay within 62 ps at SS or get no slower. The 5 ps rule is there because the stage's session, with both corners and the implementation constraints, reads setup about 3 ps away from sign-off's one-corner modes. Without it, 37 swaps on run r11 took hold at FF to +1.1 ps but func setup at SS to -0.6 ps. With it, 35 swaps on run r11's database (a session of 17 minutes at 3 threads) gave, one corner a session:
+The FF misses left are SRAM inputs whose cells are all RVT already, such as ``u_mbist.g_ram[8].bus_addr_q[5]`` into ``u_cand_w0`` (the SRAM's clock arrives 65 ps after the register's), and scan shift paths whose launching register is RVT. Each of them is a skew between two branches, so the stage then swaps clock buffers, which also keep their pins. For each path under 1 ps of hold slack at FF it tries, one buffer at a time, the buffers from the capturing register or SRAM up to the first cell that is not a buffer one flavour faster, and those of the launching register one flavour slower. A swap stays only if the endpoint gains, the worst hold slack and the number of hold paths under 1 ps get no worse, setup and its total negative slack get no worse, no setup path falls under 5 ps, and the register and SRAM clock pins that the buffer drives stay within 62 ps at SS or get no slower. Every register on a port path must also stay within 38 ps of the mean register arrival at SS, or get no further from it, because sign-off allows 45.45 ps there, and a path that earlier swaps of the round have taken to 1 ps is not tried again. Without these two rules, three swaps of run r21 slowed the branch above ``u_input.buffer_word`` for endpoints already mended, and those registers arrived 61.7 ps after the mean at SS. The 5 ps rule is there because the stage's session, with both corners and the implementation constraints, reads setup about 3 ps away from sign-off's one-corner modes. Without it, 37 swaps on run r11 took hold at FF to +1.1 ps but func setup at SS to -0.6 ps. With it, 35 swaps on run r11's database (a session of 17 minutes at 3 threads) gave, one corner a session:
 
 .. list-table::
    :header-rows: 1

@@ -4,16 +4,16 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/eco_common.tcl
 
-# Load the routed database and the route stage's parasitics
+# Load the routed database and the trunk stage's parasitics
 read_libraries
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_trunk.odb
 set clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set_flow_dont_use
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_route.spef
+  read_spef -corner $corner $build_dir/6_trunk.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -264,6 +264,53 @@ proc hold_state {} {
   return [list [sta::worst_slack_cmd min] $short [sta::worst_slack_cmd max] \
     [sta::total_negative_slack_cmd max] $tight]
 }
+# Keep the port registers near the mean clock arrival
+# Sign-off holds every register on a port path within 45.45 ps of the mean
+# register arrival at SS. In run r21 the hold swaps below slowed three buffers
+# above u_input.buffer_word for endpoints that earlier swaps had already
+# mended, and those registers then arrived 61.7 ps after the mean. A clock
+# buffer swap stays only if every port register stays within 38 ps of the
+# mean, or gets no further from it where one was over.
+set arrival_sum 0.0
+set arrival_count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    incr arrival_count
+  }
+}
+set mean_arrival [expr {$arrival_sum / $arrival_count}]
+set port_clock_pins [dict create]
+foreach path [find_timing_paths -from [get_ports {hit_valid hit_data* evt_ready}] -group_path_count 10000 \
+    -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  dict set port_clock_pins [get_full_name $cell]/CLK 1
+}
+foreach path [find_timing_paths -to [get_ports {hit_ready evt_valid evt_data*}] -group_path_count 10000 \
+    -endpoint_path_count 50] {
+  set cell [get_cells -of_objects [get_property $path startpoint]]
+  dict set port_clock_pins [get_full_name $cell]/CLK 1
+}
+set port_pins {}
+foreach name [dict keys $port_clock_pins] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    lappend port_pins $pin
+  }
+}
+proc port_spread {} {
+  set worst 0.0
+  foreach pin $::port_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set worst [expr {max($worst, abs($arrival - $::mean_arrival))}]
+    }
+  }
+  return $worst
+}
+puts [format "eco: %d port registers, mean register clock arrival %.1f ps over %d registers, port spread %.1f ps" \
+  [llength $port_pins] $mean_arrival $arrival_count [port_spread]]
 proc clock_pin_slew {buffer} {
   set worst 0.0
   set net [get_nets [[[$buffer findITerm Y] getNet] getName]]
@@ -288,6 +335,7 @@ for {set round 1} {$round <= 6} {incr round} {
   set gained 0
   foreach pair $pairs {
     lassign $pair start end endpoint
+    if {[get_property $endpoint slack_min] >= 1.0} continue
     set candidates {}
     foreach buffer [clock_buffers $end] {
       lappend candidates [list $buffer 1]
@@ -306,13 +354,15 @@ for {set round 1} {$round <= 6} {incr round} {
       set cell [get_cells $name]
       set endpoint_before [get_property $endpoint slack_min]
       set slew_before [clock_pin_slew $buffer]
+      set spread_before [port_spread]
       replace_cell $cell $stepped
       set now [hold_state]
       set keep [expr {[get_property $endpoint slack_min] > $endpoint_before + 0.05
         && [lindex $now 0] >= [lindex $state 0] - 1e-14 && [lindex $now 1] <= [lindex $state 1]
         && [lindex $now 2] >= min([lindex $state 2], 0.0) - 1e-14
         && [lindex $now 3] >= [lindex $state 3] - 1e-14 && [lindex $now 4] <= [lindex $state 4]
-        && [clock_pin_slew $buffer] <= max(62.0, $slew_before)}]
+        && [clock_pin_slew $buffer] <= max(62.0, $slew_before)
+        && [port_spread] <= max(38.0, $spread_before)}]
       if {$keep} {
         set state $now
         incr clock_swaps
@@ -388,6 +438,7 @@ for {set round 1} {$round <= 6} {incr round} {
       set cell [get_cells $name]
       set endpoint_before [get_property $endpoint slack_max]
       set slew_before [clock_pin_slew $buffer]
+      set spread_before [port_spread]
       replace_cell $cell $stepped
       set now [setup_state]
       set keep [expr {[get_property $endpoint slack_max] > $endpoint_before + 0.05
@@ -395,7 +446,8 @@ for {set round 1} {$round <= 6} {incr round} {
         && [lindex $now 1] >= [lindex $state 1] - 1e-14
         && [lindex $now 2] >= min([lindex $state 2], 1e-12) - 1e-14
         && [lindex $now 3] <= [lindex $state 3]
-        && [clock_pin_slew $buffer] <= max(62.0, $slew_before)}]
+        && [clock_pin_slew $buffer] <= max(62.0, $slew_before)
+        && [port_spread] <= max(38.0, $spread_before)}]
       if {$keep} {
         set state $now
         incr setup_clock_swaps
@@ -409,8 +461,9 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   if {!$gained} break
 }
-puts [format "eco: %d clock buffers swapped for setup, setup %.1f ps, hold %.1f ps" $setup_clock_swaps \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts [format "eco: %d clock buffers swapped for setup, setup %.1f ps, hold %.1f ps, port spread %.1f ps" \
+  $setup_clock_swaps [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+  [port_spread]]
 
 # Swap the drivers of nets over the slew or capacitance limit
 # The SLVT flavour drives harder on the same footprint.

@@ -1,0 +1,139 @@
+# SRAM clock trunk repeaters of Straubing-DRE
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+# Load the routed database and the route stage's parasitics
+read_libraries
+read_db $build_dir/6_route.odb
+set clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_parasitics
+set_flow_dont_use
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_route.spef
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Find the trunks over the slew limit
+# Each SRAM's clock runs from sram_clkbuf_N_a beside its tree node to
+# sram_clkbuf_N_b beside the pin. A node two levels up the tree can lie at the
+# south edge of the core, and a 253 um trunk of run r21 reached 341 ps at the
+# far buffer at SS, over the kit's 320 ps. A repeater halfway cuts each half's
+# wire delay to about a quarter. Trunks over 290 ps get one.
+set trunks {}
+foreach net [$block getNets] {
+  if {![regexp {^sram_clkbuf_(\d+)_a_out$} [$net getName] -> index]} continue
+  set far [$block findInst sram_clkbuf_${index}_b]
+  set slew [get_property [get_pins sram_clkbuf_${index}_b/A] slew_max]
+  puts [format "trunk: sram_clkbuf_%d_a to _b, %.1f ps at the far buffer" $index $slew]
+  if {$slew > 290.0} {
+    lappend trunks $index
+  }
+}
+if {![llength $trunks]} {
+  puts "trunk: no trunk over 290 ps"
+}
+
+# Keep the repeaters south of the macro row
+set row_top 1e18
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_top [expr {min($row_top, [[$inst getBBox] yMin])}]
+  }
+}
+set row_top [expr {$row_top - round(2.0 * $dbu)}]
+
+# Start the incremental route before the netlist changes
+set_routing_adjustments
+global_route -start_incremental
+
+# Place each repeater halfway along the trunk
+# Any point inside the box between the two buffers halves a monotone route.
+# Where the middle lies in the macro row, the point moves down to the row's
+# edge and along x by as much.
+set repeaters {}
+foreach index $trunks {
+  set near [$block findInst sram_clkbuf_${index}_a]
+  set far [$block findInst sram_clkbuf_${index}_b]
+  lassign [$near getLocation] near_x near_y
+  lassign [$far getLocation] far_x far_y
+  set half [expr {(abs($far_x - $near_x) + abs($far_y - $near_y)) / 2}]
+  set y [expr {min(($near_y + $far_y) / 2, $row_top)}]
+  set step [expr {max(0, $half - abs($y - $near_y))}]
+  set step [expr {min($step, abs($far_x - $near_x))}]
+  set x [expr {$near_x + ($far_x >= $near_x ? $step : -$step)}]
+  set master [$near getMaster]
+  set repeater [odb::dbInst_create $block $master sram_clkbuf_${index}_m]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  set trunk [$block findNet sram_clkbuf_${index}_a_out]
+  [$far findITerm A] disconnect
+  [$repeater findITerm A] connect $trunk
+  set output [odb::dbNet_create $block sram_clkbuf_${index}_m_out]
+  $output setSigType CLOCK
+  [$repeater findITerm Y] connect $output
+  [$far findITerm A] connect $output
+  odb::dbWire_destroy [$trunk getWire]
+  lappend repeaters $repeater
+  puts [format "trunk: sram_clkbuf_%d_m (%s) at %.3f %.3f um, %.1f um from either end" $index \
+    [$master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$half / double($dbu)}]]
+}
+
+# Legalize the repeaters around the fixed cells
+set firm {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $repeaters $inst] < 0} {
+    $inst setPlacementStatus FIRM
+    lappend firm $inst
+  }
+}
+set_flow_padding
+detailed_placement
+foreach inst $firm {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach repeater $repeaters {
+  lassign [$repeater getLocation] x y
+  puts [format "trunk: %s legalized at %.3f %.3f um" [$repeater getName] [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}]]
+}
+
+# Route the changed trunks
+global_route -end_incremental
+detailed_route -output_drc $reports_dir/6_2_trunk_drc.rpt -verbose 1
+report_stage_usage 6_2_trunk_route
+
+# Check the result as the route stage does
+global_connect
+check_supplies
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "trunk: $unrouted nets are not routed"
+}
+write_db $build_dir/6_trunk.odb
+
+# Extract and report the trunks again
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_trunk.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_trunk.spef
+}
+foreach index $trunks {
+  puts [format "trunk: sram_clkbuf_%d, %.1f ps at the repeater, %.1f ps at the far buffer" $index \
+    [get_property [get_pins sram_clkbuf_${index}_m/A] slew_max] \
+    [get_property [get_pins sram_clkbuf_${index}_b/A] slew_max]]
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_stage_usage 6_2_trunk
