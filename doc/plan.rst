@@ -263,7 +263,7 @@ The tree is built in three steps.
    Clusters of 12 add a level of the tree in places, which widens the spread, so 16 within 40 um are used. The builder closes a few free leaves with sinks from both ends of the block. On run r11's placement two leaves spanned about 115 um, and the four context read registers at the far end of one of them routed at 62.3 ps at TT. A register more than 50 um from the median of its leaf's registers is therefore moved to the nearest other leaf of the same tree that drives fewer than 20 sinks (15 registers on run r11's placement).
 2. The builder gives macros a tree of their own, which clocked the SRAMs about 170 ps ahead of the registers. The SRAM clock pins are therefore taken off the clock net before the tree is built and hung on the register tree after it. Each SRAM is driven through two buffers, the first on the net one level above the nearest free leaf buffer and the second in the channel beside the clock pin, which is at the north end of the macro, about 100 um from the logic.
 3. Each gated branch and each SRAM branch is then brought to the mean register arrival at SS. An SRAM that arrives late has its first buffer moved up the tree one level at a time, and a branch that arrives early gets BUFx4 delay buffers in front of its clock gate or SRAM pin, as long as each buffer brings its mean closer to the target. A delay buffer adds about 27 ps in front of a clock gate and 45 ps in front of an SRAM.
-4. An SRAM whose first buffer moves two levels up the tree can end with that buffer at the south edge of the core and a trunk of over 250 um to the second. In run r21 the trunk of ``sram_clkbuf_5`` (``u_ctx_b2_lo``) read 341 ps at the second buffer at SS, over the kit's 320 ps. After detailed routing, the trunk stage (flow/trunk.tcl) therefore puts a repeater of the first buffer's cell halfway along every trunk over 290 ps, below the macro row, and routes again. The incremental global router plans only the two halves anew, but the detailed router then routes every net again along its guides, so the stage takes about as long as the route stage (run r22).
+4. An SRAM whose first buffer moves two levels up the tree can end with that buffer at the south edge of the core and a trunk of over 250 um to the second. In run r21 the 253 um trunk of ``sram_clkbuf_5`` (``u_ctx_b2_lo``) read 341 ps at the second buffer at SS once routed, over the kit's 320 ps, while the other trunks, of 100 to 214 um, read 72 to 136 ps. After global routing, the trunk stage (flow/trunk.tcl) therefore puts a repeater of the first buffer's cell halfway along every trunk longer than 230 um, below the macro row, legalizes it among the fixed cells and routes the two halves globally again. Detailed routing then routes them with every other net.
 
 Release 1.0's routed tree misses the spread target. On run r15's final database the clock report reads, on extracted parasitics:
 

@@ -4,16 +4,16 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/eco_common.tcl
 
-# Load the routed database and the trunk stage's parasitics
+# Load the routed database and the route stage's parasitics
 read_libraries
-read_db $build_dir/6_trunk.odb
+read_db $build_dir/6_route.odb
 set clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set_flow_dont_use
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_trunk.spef
+  read_spef -corner $corner $build_dir/6_route.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

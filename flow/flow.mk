@@ -52,9 +52,9 @@ $(eval $(call content_stamp,pdn,$(DRE_BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW
 $(eval $(call content_stamp,place,$(DRE_BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON),$(DRE_BUILD)/3_pdn.odb))
 $(eval $(call content_stamp,cts,$(DRE_BUILD)/4_place.odb flow/cts.tcl $(FLOW_COMMON),$(DRE_BUILD)/4_place.odb))
 $(eval $(call content_stamp,global,$(DRE_BUILD)/5_cts.odb flow/global_route.tcl $(FLOW_COMMON),$(DRE_BUILD)/5_cts.odb))
-$(eval $(call content_stamp,route,$(DRE_BUILD)/6_1_global.odb flow/route.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_1_global.odb))
-$(eval $(call content_stamp,trunk,$(DRE_BUILD)/6_route.odb flow/trunk.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_route.odb))
-$(eval $(call content_stamp,eco,$(DRE_BUILD)/6_trunk.odb flow/eco.tcl flow/eco_common.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_trunk.odb))
+$(eval $(call content_stamp,trunk,$(DRE_BUILD)/6_1_global.odb flow/trunk.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_1_global.odb))
+$(eval $(call content_stamp,route,$(DRE_BUILD)/6_1_trunk.odb flow/route.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_1_trunk.odb))
+$(eval $(call content_stamp,eco,$(DRE_BUILD)/6_route.odb flow/eco.tcl flow/eco_common.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_route.odb))
 $(eval $(call content_stamp,finish,$(DRE_BUILD)/6_eco.odb flow/finish.tcl $(FLOW_COMMON),$(DRE_BUILD)/6_eco.odb))
 
 # Synthesize with ORFS, keeping its work under the build folder
@@ -86,14 +86,14 @@ $(DRE_BUILD)/6_1_global.odb: $(DRE_STAMPS)/global
 	mkdir -p $(DRE_LOGS)
 	$(OPENROAD_RUN) -log $(DRE_LOGS)/6_1_global.log flow/global_route.tcl
 
+# Repeat the long SRAM clock trunks and route them globally again
+$(DRE_BUILD)/6_1_trunk.odb: $(DRE_STAMPS)/trunk
+	mkdir -p $(DRE_LOGS)
+	$(OPENROAD_RUN) -log $(DRE_LOGS)/6_1_trunk.log flow/trunk.tcl
+
 $(DRE_BUILD)/6_route.odb: $(DRE_STAMPS)/route
 	mkdir -p $(DRE_LOGS)
 	$(ROUTE_RUN) -log $(DRE_LOGS)/6_route.log flow/route.tcl
-
-# Repeat the SRAM clock trunks over the slew limit, and route them in detail
-$(DRE_BUILD)/6_trunk.odb: $(DRE_STAMPS)/trunk
-	mkdir -p $(DRE_LOGS)
-	$(ROUTE_RUN) -log $(DRE_LOGS)/6_trunk.log flow/trunk.tcl
 
 $(DRE_BUILD)/6_eco.odb: $(DRE_STAMPS)/eco
 	mkdir -p $(DRE_LOGS)

@@ -3,9 +3,9 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
-# Load the globally routed database
+# Load the globally routed database with its trunk repeaters
 read_libraries
-read_db $build_dir/6_1_global.odb
+read_db $build_dir/6_1_trunk.odb
 set clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]

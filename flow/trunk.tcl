@@ -3,38 +3,41 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
-# Load the routed database and the route stage's parasitics
+# Load the globally routed database
 read_libraries
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_1_global.odb
 set clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set_flow_dont_use
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_route.spef
-}
+set_dont_touch [get_cells u_mbist.*u_sel_buf]
+estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Find the trunks over the slew limit
+# Find the long trunks
 # Each SRAM's clock runs from sram_clkbuf_N_a beside its tree node to
 # sram_clkbuf_N_b beside the pin. A node two levels up the tree can lie at the
-# south edge of the core, and a 253 um trunk of run r21 reached 341 ps at the
-# far buffer at SS, over the kit's 320 ps. A repeater halfway cuts each half's
-# wire delay to about a quarter. Trunks over 290 ps get one.
+# south edge of the core, and a trunk of 253 um in run r21 reached 341 ps at
+# the far buffer at SS once routed, over the kit's 320 ps, where the others,
+# of 100 to 214 um, read 72 to 136 ps. A repeater halfway cuts each half's
+# wire delay to about a quarter. Trunks longer than 230 um get one.
 set trunks {}
 foreach net [$block getNets] {
   if {![regexp {^sram_clkbuf_(\d+)_a_out$} [$net getName] -> index]} continue
-  set far [$block findInst sram_clkbuf_${index}_b]
+  lassign [[$block findInst sram_clkbuf_${index}_a] getLocation] near_x near_y
+  lassign [[$block findInst sram_clkbuf_${index}_b] getLocation] far_x far_y
+  set length [expr {(abs($far_x - $near_x) + abs($far_y - $near_y)) / double($dbu)}]
   set slew [get_property [get_pins sram_clkbuf_${index}_b/A] slew_max]
-  puts [format "trunk: sram_clkbuf_%d_a to _b, %.1f ps at the far buffer" $index $slew]
-  if {$slew > 290.0} {
+  puts [format "trunk: sram_clkbuf_%d_a to _b, %.1f um, %.1f ps at the far buffer on global routes" \
+    $index $length $slew]
+  if {$length > 230.0} {
     lappend trunks $index
   }
 }
 if {![llength $trunks]} {
-  puts "trunk: no trunk over 290 ps"
+  puts "trunk: no trunk over 230 um"
 }
 
 # Keep the repeaters south of the macro row
@@ -76,7 +79,6 @@ foreach index $trunks {
   $output setSigType CLOCK
   [$repeater findITerm Y] connect $output
   [$far findITerm A] connect $output
-  odb::dbWire_destroy [$trunk getWire]
   lappend repeaters $repeater
   puts [format "trunk: sram_clkbuf_%d_m (%s) at %.3f %.3f um, %.1f um from either end" $index \
     [$master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$half / double($dbu)}]]
@@ -102,38 +104,18 @@ foreach repeater $repeaters {
     [expr {$y / double($dbu)}]]
 }
 
-# Route the changed trunks
-global_route -end_incremental
-detailed_route -output_drc $reports_dir/6_2_trunk_drc.rpt -verbose 1
-report_stage_usage 6_2_trunk_route
+# Route the changed trunks globally
+global_route -end_incremental -congestion_report_file $reports_dir/6_1_trunk_congestion.rpt
+check_placement -verbose
+write_db $build_dir/6_1_trunk.odb
 
-# Check the result as the route stage does
-global_connect
-check_supplies
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted > 0} {
-  error "trunk: $unrouted nets are not routed"
-}
-write_db $build_dir/6_trunk.odb
-
-# Extract and report the trunks again
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_trunk.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_trunk.spef
-}
+# Report the trunks on global routes
+estimate_parasitics -global_routing
 foreach index $trunks {
-  puts [format "trunk: sram_clkbuf_%d, %.1f ps at the repeater, %.1f ps at the far buffer" $index \
-    [get_property [get_pins sram_clkbuf_${index}_m/A] slew_max] \
+  puts [format "trunk: sram_clkbuf_%d, %.1f ps at the repeater, %.1f ps at the far buffer on global routes" \
+    $index [get_property [get_pins sram_clkbuf_${index}_m/A] slew_max] \
     [get_property [get_pins sram_clkbuf_${index}_b/A] slew_max]]
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_stage_usage 6_2_trunk
+report_stage_usage 6_1_trunk
