@@ -106,6 +106,17 @@ foreach repeater $repeaters {
 
 # Route the changed trunks globally
 global_route -end_incremental -congestion_report_file $reports_dir/6_1_trunk_congestion.rpt
+
+# Repair slew once more on the final global routes
+# The incremental route after the global stage's repair lengthens some of the
+# repaired nets. On run r22's trunk database 12 nets read over 224 ps, the 30%
+# margin's limit, among them net6075 (26 loads over 80 um) at 261.6 ps, which
+# routed at 326 ps at SS, over the kit's 320 ps.
+estimate_parasitics -global_routing
+repair_electrical 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/6_1_trunk_repair_congestion.rpt
 check_placement -verbose
 write_db $build_dir/6_1_trunk.odb
 
