@@ -12,7 +12,6 @@ set_propagated_clock [all_clocks]
 set_parasitics
 set_flow_dont_use
 set_dont_touch [get_cells u_mbist.*u_sel_buf]
-estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -29,9 +28,7 @@ foreach net [$block getNets] {
   lassign [[$block findInst sram_clkbuf_${index}_a] getLocation] near_x near_y
   lassign [[$block findInst sram_clkbuf_${index}_b] getLocation] far_x far_y
   set length [expr {(abs($far_x - $near_x) + abs($far_y - $near_y)) / double($dbu)}]
-  set slew [get_property [get_pins sram_clkbuf_${index}_b/A] slew_max]
-  puts [format "trunk: sram_clkbuf_%d_a to _b, %.1f um, %.1f ps at the far buffer on global routes" \
-    $index $length $slew]
+  puts [format "trunk: sram_clkbuf_%d_a to _b, %.1f um" $index $length]
   if {$length > 230.0} {
     lappend trunks $index
   }
@@ -48,10 +45,6 @@ foreach inst [$block getInsts] {
   }
 }
 set row_top [expr {$row_top - round(2.0 * $dbu)}]
-
-# Start the incremental route before the netlist changes
-set_routing_adjustments
-global_route -start_incremental
 
 # Place each repeater halfway along the trunk
 # Any point inside the box between the two buffers halves a monotone route.
@@ -104,14 +97,15 @@ foreach repeater $repeaters {
     [expr {$y / double($dbu)}]]
 }
 
-# Route the changed trunks globally
-global_route -end_incremental -congestion_report_file $reports_dir/6_1_trunk_congestion.rpt
-
-# Repair slew once more on the final global routes
-# The incremental route after the global stage's repair lengthens some of the
-# repaired nets. On run r22's trunk database 12 nets read over 224 ps, the 30%
-# margin's limit, among them net6075 (26 loads over 80 um) at 261.6 ps, which
-# routed at 326 ps at SS, over the kit's 320 ps.
+# Route globally again, and repair slew on the new routes
+# The global stage's repair is followed by an incremental route that
+# lengthens some of the repaired nets. On run r22's trunk database 12 nets
+# read over 224 ps, the 30% margin's limit, among them net6075 (26 loads over
+# 80 um) at 261.6 ps, which routed at 326 ps at SS, over the kit's 320 ps. A
+# fresh route gives the repair every net's route, which the incremental
+# router of a new session does not hold.
+set_routing_adjustments
+global_route -congestion_iterations 30 -congestion_report_file $reports_dir/6_1_trunk_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_electrical 30
 global_route -start_incremental
