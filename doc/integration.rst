@@ -3,18 +3,18 @@ Straubing-DRE integration notes
 
 Straubing-DRE is the rule dependency resolver of one match-engine cluster, and the processor places four copies of it. Each copy is a flat asap7 block with its own core clock domain, its own test access port and its own power bumps. It takes hits from the match engines adjacent on its west edge and sends events to the flow-action block farther east. The ports and their behaviour are specified in *Straubing-DRE interface*, and the structure, floorplan and grid in *Straubing-DRE plan*. These notes give what you need to place, connect, time and test the block.
 
-These notes describe release 1.1 of the block, whose ECO database of run r18 is signed off at the level ``dre`` (SIGNOFF PASS, and the release checks pass too; see *Straubing-DRE runs*). Release 1.1 is released once one ``make signoff`` of both releases from an empty build folder has rebuilt it; until then these views are those of run r18. Release 1.1 is a functional ECO on release 1.0's final database: it adds 32 cells, and changes no port, pin, bump, outline, scan chain or mode constraint. Its abstract, floorplan report, bump positions, scan chain list and the constraints of each mode are byte for byte those of release 1.0, whose figures below were read from the views of run r14e (which match run r15's, the GDS and SPEF but for their dates). Its timing models differ from release 1.0's only slightly; the arcs that changed are given in `Timing models`_. Release 1.0 (commit 107c278, run r15) stays buildable, and ``make views RELEASE=1.0`` builds its views. Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
+These notes describe release 1.2 of the block, which is not signed off yet. Its database of run r22 (commit 3c6037f) passes every sign-off check but one: four loads of one net see up to 326.1 ps of slew at SS against 320 ps (see *Straubing-DRE runs*, run r22). Release 1.2 is laid out anew. Its outline, pins, pin order and bumps are those of release 1.0, because the floorplan fixes them in numbers, and its timing models, netlist and parasitics are its own. The views and figures below are run r22's. Release 1.0 (commit 107c278, run r15) is the signed-off release and stays buildable at its commit, with the faults that the open items below name. Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
 
 Views
 -----
 
-``make views`` builds every view of release 1.1 from its final database into ``build/dre_eco/views`` and then reads each one back; with ``RELEASE=1.0`` it builds release 1.0's into ``build/dre/views``. From a clean checkout it first runs the whole flow. For the views of a database that is already finished, name its folder and mark the stream as up to date, so that no stage runs again:
+``make views`` builds every view from the final database into ``build/dre/views`` and then reads each one back. From a clean checkout it first runs the whole flow. For the views of a database that is already finished, name its folder and mark the stream as up to date, so that no stage runs again:
 
 ::
 
-   make views VIEWS_BUILD=DIR -o DIR/6_final.gds RUN_NAME=r18
+   make views VIEWS_BUILD=DIR -o DIR/6_final.gds RUN_NAME=r22
 
-Every view session uses one thread, and ``FLOW_THREADS`` sets how many run at once. The views of run r14e took about four minutes, most of it in reading the parasitics of the routed block.
+Every view session uses one thread, and ``FLOW_THREADS`` sets how many run at once. The views of run r22 took about 2 minutes at ``FLOW_THREADS=2``, most of it in reading the parasitics of the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ Every view session uses one thread, and ``FLOW_THREADS`` sets how many run at on
 
    * - View
      - Contents
-     - Size, run r14e
+     - Size, run r22
    * - ``dre.gds``
      - Layout of the block. The SRAM cells are empty, because the kit's ``fakeram_256x128`` has an abstract only
      - 111 MB
@@ -40,13 +40,13 @@ Every view session uses one thread, and ``FLOW_THREADS`` sets how many run at on
      - 144 MB
    * - ``dre_func.sdc``, ``dre_shift.sdc``, ``dre_mbist.sdc``
      - Constraints of each mode, every value resolved (see `Constraints`_)
-     - 75 to 80 kB each
+     - 74 to 80 kB each
    * - ``dre_bumps.txt``
      - Bump map: bump, net and pad centre in um
      - 1 kB
    * - ``dre_scan_chains.txt``
      - Order and polarity of every scan flip-flop on every chain
-     - 0.5 MB
+     - 511 kB
    * - ``floorplan.txt``
      - Die, core, macro positions and the span of the pins on each edge
      - 1 kB
@@ -62,14 +62,14 @@ Each view is read back by script, and ``make views`` fails on any error:
 Outline and keep-outs
 ---------------------
 
-The outline of run r14e, from the floorplan report of the views:
+The outline of run r22, from the floorplan report of the views:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run r14e
+     - Run r22
    * - Die
      - 312.660 x 156.330 um
    * - Core
@@ -97,7 +97,7 @@ Every signal pin is 0.24 um deep and 0.024 um wide. The budgets below are the de
    * - Ports
      - Edge
      - Layer
-     - Position, run r14e
+     - Position, run r22
      - Budget outside the block
    * - ``hit_data[63:0]``, ``hit_ready``, ``hit_valid``, ``rst_n``, ``clk``
      - West
@@ -133,24 +133,24 @@ The ``clk`` tree inside the block is built from BUFx12 and routed on M4 to M7. I
    :widths: 25 40 35
 
    * - Corner
-     - Insertion delay, run r14e
+     - Insertion delay, run r22
      - Source
    * - SS, 0.63 V, 100 C
-     - 326.8 to 428.6 ps
+     - 318.7 to 401.6 ps
      - ``dre_slow.lib``
    * - TT, 0.70 V, 25 C
-     - 251.7 to 322.7 ps
+     - 245.4 to 317.2 ps
      - ``dre_typical.lib``
    * - FF, 0.77 V, 0 C
-     - 210.6 to 271.9 ps
+     - 203.5 to 271.6 ps
      - ``dre_fast.lib``
 
-Balance your tree so that the neighbours' registers are clocked at the block's mean arrival, because that is what the port budgets count from. Sign-off of run r14e measured a mean register clock arrival of 383.5 ps at SS and a port skew of 42.5 ps at SS (*Straubing-DRE runs*, run r14e). The timing of the SRAM clock pins rests on the typical-only SRAM model, so it is an estimate.
+Balance your tree so that the neighbours' registers are clocked at the block's mean arrival, because that is what the port budgets count from. Sign-off of run r22 measured a mean register clock arrival of 379.3 ps at SS and a port skew of 36.7 ps at SS (*Straubing-DRE runs*, run r22). The timing of the SRAM clock pins rests on the typical-only SRAM model, so it is an estimate.
 
 Timing models
 -------------
 
-Each model is written in an OpenROAD session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output. The models are written in ``func`` from the resolved functional constraints less ``set_driving_cell``, so that the driver of the ``clk`` port is not counted into every arc. Every arc is referred to the ``clk`` or ``tck`` pin and so contains the insertion delay. A few arcs of release 1.1 (run r18), each the larger of its rising and falling values. Against release 1.0 only ``evt_ready`` changed among them (setup 15.3, -18.4 and -33.7 ps and hold 263.9, 211.5 and 181.8 ps at SS, TT and FF), and the model's area is 25,802.850 um2 against 25,799.332:
+Each model is written in an OpenROAD session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output. The models are written in ``func`` from the resolved functional constraints less ``set_driving_cell``, so that the driver of the ``clk`` port is not counted into every arc. Every arc is referred to the ``clk`` or ``tck`` pin and so contains the insertion delay. A few arcs of run r22, each the larger of its rising and falling values:
 
 .. list-table::
    :header-rows: 1
@@ -161,28 +161,28 @@ Each model is written in an OpenROAD session of its own with only its corner loa
      - TT
      - FF
    * - ``clk`` to ``evt_data[0]``, 5.76 fF
-     - 497.2 ps
-     - 372.2 ps
-     - 300.7 ps
+     - 469.2 ps
+     - 355.7 ps
+     - 291.2 ps
    * - ``clk`` to ``evt_valid``, 5.76 fF
-     - 609.5 ps
-     - 469.3 ps
-     - 389.9 ps
+     - 604.4 ps
+     - 458.0 ps
+     - 375.5 ps
    * - ``hit_data[0]`` setup, hold
-     - 18.3, 256.5 ps
-     - 8.2, 208.6 ps
-     - -0.2, 182.5 ps
+     - 49.2, 212.3 ps
+     - 33.2, 180.3 ps
+     - 29.1, 160.8 ps
    * - ``evt_ready`` setup, hold
-     - -33.2, 271.6 ps
-     - -41.2, 215.7 ps
-     - -41.5, 184.1 ps
+     - -6.0, 252.2 ps
+     - -19.8, 201.2 ps
+     - -25.2, 171.7 ps
 
 ``scan_en`` and ``test_mode`` are held low in ``func`` and have no arcs. For scan shift and memory BIST, time the block from its netlist, its parasitics and the mode's constraints. The models' VDD and VSS are supply pins on the corner's nominal voltage.
 
 Constraints
 -----------
 
-Each mode's file stands alone. It is written by OpenROAD's timer from the block's own constraints after the built tree and the extracted parasitics are read at SS and FF, so every value and every object is resolved, and it needs no other file, variable or command. The input and output delays are given with ``-reference_pin`` on the clock pin of the register nearest the mean clock arrival, which in run r14e is ``u_context.gen_entry[2].context_q[53]$_DFF_P_/CLK`` in ``func`` and ``mbist``, ``u_mbist.g_ram[6].bus_we_q$_DFF_P_/CLK`` in ``shift``, and ``u_tap.idcode_shift_q[1]$_DFFE_PN0P_/CLK`` for ``tck``. These are names of the routed netlist and change with every run.
+Each mode's file stands alone. It is written by OpenROAD's timer from the block's own constraints after the built tree and the extracted parasitics are read at SS and FF, so every value and every object is resolved, and it needs no other file, variable or command. The input and output delays are given with ``-reference_pin`` on the clock pin of the register nearest the mean clock arrival, which in run r22 is ``u_context.gen_entry[5].context_q[227]$_DFF_P_/CLK`` in ``func`` and ``mbist``, ``u_config.header[1]$_DFFE_PP_/CLK`` in ``shift``, and ``u_tap.idcode_shift_q[25]$_DFFE_PN0P_/CLK`` for ``tck``. These are names of the routed netlist and change with every run.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ The written files keep no comments, so the reason for each exception is found in
 Bumps and supply
 ----------------
 
-The supply enters only at VDD and VSS bumps, and the block has no supply pins other than its pads on M9. The pads sit on a 50 um staggered array, with rows 50 um apart, each row offset by 25 um from the next, and VDD and VSS alternating along each row. Every pad must have a bump of its own net above it, and the block must not be fed through a ring or through straps from outside. The bumps of run r14e, named by row from the south and column from the west, with pad centres in um from the block's lower left corner:
+The supply enters only at VDD and VSS bumps, and the block has no supply pins other than its pads on M9. The pads sit on a 50 um staggered array, with rows 50 um apart, each row offset by 25 um from the next, and VDD and VSS alternating along each row. Every pad must have a bump of its own net above it, and the block must not be fed through a ring or through straps from outside. The bumps of run r22, named by row from the south and column from the west, with pad centres in um from the block's lower left corner:
 
 .. list-table::
    :header-rows: 1
@@ -289,9 +289,9 @@ The supply enters only at VDD and VSS bumps, and the block has no supply pins ot
      - 268.830
      - 128.165
 
-In run r14e each pad is drawn on M9 as four fingers of 1.6 um, 4 um apart, which span 13.6 x 16 um around the pad centre, because the rules allow M9 no wider than 2 um. The array is centred on the core.
+In run r22 each pad is drawn on M9 as four fingers of 1.6 um, 4 um apart, which span 13.6 x 16 um around the pad centre, because the rules allow M9 no wider than 2 um. The array is centred on the core.
 
-The block's static drop limit is 3% per net at 1.25 times its peak workload's power, which is 2.4% at that power. It counts the drop from the block's own bumps to its cells. The drops of the package and of anything between the supply and the bumps come on top of it, so the chip's budget must hold the block's share and those drops together. In run r14e sign-off measured 1.113% on VDD and 1.380% on VSS at the workload's power, which is 1.39% and 1.73% at 1.25 times that power (estimates, *Straubing-DRE runs*, run r14e).
+The block's static drop limit is 3% per net at 1.25 times its peak workload's power, which is 2.4% at that power. It counts the drop from the block's own bumps to its cells. The drops of the package and of anything between the supply and the bumps come on top of it, so the chip's budget must hold the block's share and those drops together. In run r22 sign-off measured 1.095% on VDD and 1.139% on VSS at the workload's power, which is 1.37% and 1.42% at 1.25 times that power (estimates, *Straubing-DRE runs*, run r22).
 
 Resets
 ------
@@ -308,7 +308,7 @@ Resets
      - Both edges are synchronized to ``clk``, so the core reset starts and ends at ``clk`` edges. Words in flight are lost, seeds are cleared, and the tables and contexts are cleared by a sweep after release. The TAP and the memory BIST result are not changed.
    * - ``trst_n``
      - 1 ``tck`` cycle
-     - Asynchronous reset of the TAP to Test-Logic-Reset. The core is not changed.
+     - Asynchronous reset of the TAP to Test-Logic-Reset. The core is not changed, and a memory BIST run that MBIST_RUN has started goes on.
 
 ``hit_ready`` and ``evt_valid`` are gated by the reset synchronizer's registered output and change only just after a rising edge of ``clk``. Words still transfer for up to two edges after ``rst_n`` falls and are then lost, and no word transfers while the core is in reset. At power-up, ``hit_ready`` and ``evt_valid`` are undefined until just after the second rising edge of ``clk`` at which ``rst_n`` is low, so hold ``rst_n`` low with ``clk`` running before you rely on them. Hold ``trst_n`` low as well for at least three ``clk`` edges of that time, so that no memory BIST run starts at power-up.
 
@@ -320,7 +320,7 @@ Test access
 Scan
 ~~~~
 
-Every core register is on one of 16 scan chains, balanced to within one flip-flop. In run r14e the chains hold 9,579 flip-flops, 598 or 599 each. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan flip-flop has only an inverted output, so some chains invert, and ``dre_scan_chains.txt`` gives the polarity of each flip-flop. The reset synchronizers and the TAP's registers are not on the chains. With ``test_mode`` high the core reset bypasses its synchronizer, so your patterns control ``rst_n`` directly. In functional use, hold ``scan_en`` and ``test_mode`` low.
+Every core register is on one of 16 scan chains, balanced to within one flip-flop. In run r22 the 16 chains hold 9,579 flip-flops, 598 to 599 each. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan flip-flop has only an inverted output, so some chains invert, and ``dre_scan_chains.txt`` gives the polarity of each flip-flop. The reset synchronizers and the TAP's registers are not on the chains. With ``test_mode`` high the core reset bypasses its synchronizer, so your patterns control ``rst_n`` directly. In functional use, hold ``scan_en`` and ``test_mode`` low.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -356,7 +356,7 @@ Each copy runs March C- on its 12 SRAMs at speed, started and read through its o
 
 1. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tms`` high.
 2. Load MBIST_RUN into the instruction register. The run starts at Update-IR, admission stops, and the queued events still leave.
-3. Load MBIST_STATUS and capture its data register until done reads 1. A run ends in under 3,000 ``clk`` cycles, and done reaches the TAP two ``tck`` cycles later.
+3. Load MBIST_STATUS and capture its data register until done reads 1. A run ends in under 3,000 ``clk`` cycles, and done reaches the TAP two ``tck`` cycles later. You may stop ``tck`` in Run-Test/Idle while the run goes on, and the status then reads the run's result two ``tck`` cycles after ``tck`` runs again.
 4. Check that every fail bit is 0.
 5. Configure the candidate tables again, because the run leaves them and the contexts at zero. The seeds are kept.
 
@@ -366,6 +366,6 @@ Open items
 * The SRAM is the kit's ``fakeram_256x128``, which has a typical Liberty only and no layout. Every SRAM timing and power figure is an estimate, and the GDS holds empty SRAM cells.
 * The timing models cover ``func`` only.
 
-* Release 1.1's database (run r18) is signed off at the level ``dre`` with SIGNOFF PASS (29 checks, and 30 with the release checks); one ``make signoff`` of both releases from a clean checkout has not yet run. Setup is +4.2 ps at SS, hold +1.7 ps at FF, and the peak workload takes 61.53 mW at TT (estimate). It transfers every event word of a hit that cuts a packet short by edge 10; its port behaviour is that of *Straubing-DRE interface*, which states release 1.0's differences.
-* Release 1.0 (run r15) is signed off with SIGNOFF PASS (28 checks, and 29 with the release checks): setup +4.6 ps at SS, hold +1.1 ps at FF, 61.52 mW (estimate). In it, a hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound (*Straubing-DRE interface*, section Throughput and latency).
-* The hit port's setup paths keep only +4.2 ps at SS in release 1.1 (+4.6 ps in release 1.0). They are the most likely place for a later run to miss.
+* Release 1.2 (run r22) is not signed off: sign-off's electrical check finds four loads of ``net6075`` at up to 326.1 ps of slew at SS against 320 ps. Every other check passes: setup +5.6 ps at SS, hold +2.4 ps at FF, port skew 36.7 ps at SS, and the peak workload takes 61.56 mW at TT (estimate). It transfers every event word of a hit that cuts a packet short by edge 10, and its TAP reads a memory BIST run's result however ``tck`` ran during the run.
+* Release 1.0 (run r15) is signed off with SIGNOFF PASS (28 checks, and 29 with the release checks): setup +4.6 ps at SS, hold +1.1 ps at FF, 61.52 mW (estimate). In it, a hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound. Its MBIST_STATUS keeps the result of an earlier run when ``tck`` is stopped for a whole run, and a TAP reset less than one ``clk`` cycle after MBIST_RUN takes effect cancels the run (*Straubing-DRE design review*, DR22 and DR23).
+* The hit port's setup paths keep only +5.6 ps at SS in release 1.2 (+4.6 ps in release 1.0). They are the most likely place for a later run to miss.

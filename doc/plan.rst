@@ -283,7 +283,7 @@ Release 1.0's routed tree misses the spread target. On run r15's final database 
      - 50.6 ps
      - 248.1 to 276.1 ps against 258.3 ps
 
-The earliest and the latest registers are both in write-back buffer entries (``u_context.gen_entry[15]`` at 379.5 ps and ``gen_entry[14]`` at 472.7 ps at SS), each of which is a gated branch of 256 registers. Step 3 balances a branch's mean only in steps of one delay buffer (about 27 ps) and never pulls a late branch earlier, and the spread inside the long entry branches stays as the builder left it. Those two effects set the figure, and about 6,000 hold buffers after the tree pay for it. Release 1.1 keeps the tree, since its ECO adds no register and no clock cell; it routes four leaf nets again, and on its final database (run r18) the same script reads 70.0 ps from the 1st to the 99th percentile at SS (93.1 ps first to last) and 40.6 ps at FF.
+The earliest and the latest registers are both in write-back buffer entries (``u_context.gen_entry[15]`` at 379.5 ps and ``gen_entry[14]`` at 472.7 ps at SS), each of which is a gated branch of 256 registers. Step 3 balances a branch's mean only in steps of one delay buffer (about 27 ps) and never pulls a late branch earlier, and the spread inside the long entry branches stays as the builder left it. Those two effects set the figure, and about 6,000 hold buffers after the tree pay for it. Release 1.1 keeps the tree, since its ECO adds no register and no clock cell; it routes four leaf nets again, and on its final database (run r18) the same script reads 70.0 ps from the 1st to the 99th percentile at SS (93.1 ps first to last) and 40.6 ps at FF. Release 1.2's tree, built anew, reads 62.5 ps from the 1st to the 99th percentile at SS (77.6 ps first to last) and 42.2 ps at FF on run r22's final database, so the target is still missed.
 
 The ``tck`` tree is built the same way and serves only the TAP. The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival of the built tree.
 

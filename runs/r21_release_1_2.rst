@@ -79,4 +79,4 @@ The slew miss is on the trunk of ``u_ctx_b2_lo``'s clock. The tree stage moved t
 
 The 25 late port registers are all ``u_input.buffer_word`` bits under ``clkbuf_leaf_145_clk_regs`` and ``clkbuf_leaf_7_clk_regs``, both below ``clkbuf_4_4__f_clk_regs`` and ``clkbuf_3_2_0_clk_regs``. The eco stage's hold loop slowed ``clkbuf_leaf_145``, ``clkbuf_4_4__f`` and ``clkbuf_3_2_0`` from LVT to RVT after the swap of ``sram_clkbuf_5_a`` had already taken every endpoint over 1 ps: the loop tried each pair of its round's list and kept any swap that gained on the pair's own endpoint. The three swaps did not move the worst hold slack (1.25 ps before and after), and put the input buffer's registers 61.7 ps after the mean register arrival at SS.
 
-Both are mended on run r21's routed database by run r22: a repeater halfway along every trunk over 290 ps (flow/trunk.tcl, a stage between the route and eco stages), and in the eco stage's clock buffer swaps a guard on the port registers' arrival and a skip of endpoints already over 1 ps.
+Run r22 mends both from run r21's globally routed database: a repeater halfway along every trunk longer than 230 um (flow/trunk.tcl, a stage between global and detailed routing), and in the eco stage's clock buffer swaps a guard on the port registers' arrival and a skip of endpoints already over 1 ps. A first form of the trunk stage, on the routed database, stopped three minutes into its detailed route with DRT-1231 on an untouched scan enable pin (``u_context.gen_entry[11].context_q[74]`` SE) and was dropped.

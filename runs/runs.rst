@@ -184,3 +184,35 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0
      - 17 after the fifth iteration, as in run r15
      -
+   * - r20
+     - the memory BIST crossing tests on the unmended RTL: 4 of 14 bench runs fail (tap, mbist, mbist_fault and the all-ones mbist run), as the record lists
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r21
+     - release 1.2 sources (cut-packet change and mended crossing), one ``make signoff`` from an empty build folder in 2 h 19 min: SIGNOFF FAIL, 26 passed; one SRAM clock trunk at 341 ps of slew and 25 input buffer registers 61.7 ps after the mean clock arrival (see the record)
+     - +5.8 at sign-off (func/SS)
+     - 0 at sign-off
+     - +1.25 at sign-off (FF)
+     - 0
+     - 0 by the router after seven iterations (26,653 after the first), 87 min at 11 threads, 34.0 GB
+     - 61,689 cells
+   * - r22
+     - run r21's global routes with the trunk repeater (``sram_clkbuf_5_m``) and the eco stage's port guard: SIGNOFF FAIL, 27 passed; port skew 36.7 ps, and four loads of ``net6075`` at up to 326.1 ps of slew at SS (see the record)
+     - +5.6 at sign-off (func/SS)
+     - 0 at sign-off
+     - +2.4 at sign-off (FF)
+     - 0
+     - 0 by the router after eight iterations (26,711 after the first), 69 min, 33.8 GB
+     - 61,690 cells
+   * - r23
+     - commit 766f16b on run r21's placement and tree: the trunk stage routes globally afresh and repairs slew with the 30% margin (33 nets, 53 buffers), detailed route clean after seven iterations; the eco stage ends at -4.8 ps of setup and -2.9 ps of hold in its own session (see run r22's record)
+     -
+     -
+     - -2.9 in the eco session
+     - 0
+     - 0 by the router after seven iterations (27,458 after the first)
+     -
