@@ -95,3 +95,13 @@ Cause of the miss left
 ----------------------
 
 ``net6075`` runs from ``place6076`` (BUFx6f, SLVT already) at (163.4, 32.9 um) to 26 loads about 80 um west of it. Its four loads over the limit saw 326.1, 325.3, 324.6 and 323.4 ps at SS, and TT and FF passed. No threshold swap mends it: the driver is SLVT, and swapping the loads one flavour slower took the worst only to 323.4 ps in a trial session. A larger driver or a split net changes cells and wires, so the mend goes before detailed routing. On the trunk stage's global routes the net read 261.6 ps, over the 224 ps that the 30% margin of the global stage's repair allows. The incremental route that follows that repair lengthened it, and 12 nets were over the margin in all. Run r23 therefore routes globally afresh in the trunk stage and repairs slew and capacitance there with the same margin.
+
+Run r23
+-------
+
+Run r23, at commit 766f16b in the same build folder, reran the trunk stage with that repair: 33 nets over the margin, 53 buffers in 32 nets, no overflow. Detailed routing was clean after seven iterations (27,458 violations after the first). Its sign-off gave **SIGNOFF FAIL dre: 27 passed; failed: slack**. Electrical and clocks passed, so the slew of ``net6075`` was mended, and port skew read 37.5 ps. Two misses remain::
+
+   fail setup/func/SS: -0.001176 ns (at least 0), hit_data[1] to u_config.hash_bucket[5]$_DFFE_PN_/D; 2 of 20964 endpoints miss, by 0.002289 ns in all
+   fail hold/func/FF: -0.002926 ns (at least 0), u_context.read_mask[16]$_DFF_P_/QN to u_context.read_base[192]$_DFF_P_/SI; 1 of 20948 endpoints miss, by 0.002926 ns in all
+
+The same setup miss is in ``mbist``, and the hold miss in ``shift``. The setup path's data cells are all SLVT, and the eco stage leaves port paths out of its clock swaps. The hold path is a direct scan connection from an RVT register, so the data path has no swap left, and the eco stage's clock swaps stopped at -2.93 ps. A trial in the eco stage's session on run r23's eco database, not applied, took the hold endpoint to +3.7 ps with ``delaybuf_8_clk`` one flavour slower and ``clkbuf_leaf_13_u_context.read_clk`` one flavour faster. That also gained 9.3 ps on the setup path, but left ``u_ctx_b3_hi`` ``wd_in[109]`` at -0.33 ps of hold. These swaps, guarded like the eco stage's own and with sign-off's port skew checked again, are the next step.

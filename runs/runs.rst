@@ -209,10 +209,10 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0 by the router after eight iterations (26,711 after the first), 69 min, 33.8 GB
      - 61,690 cells
    * - r23
-     - commit 766f16b on run r21's placement and tree: the trunk stage routes globally afresh and repairs slew with the 30% margin (33 nets, 53 buffers), detailed route clean after seven iterations; the eco stage ends at -4.8 ps of setup and -2.9 ps of hold in its own session (see run r22's record)
-     -
-     -
-     - -2.9 in the eco session
+     - commit 766f16b on run r21's placement and tree: the trunk stage routes globally afresh and repairs slew with the 30% margin (33 nets, 53 buffers); SIGNOFF FAIL, 27 passed, on slack alone, with electrical and clocks passing (see run r22's record)
+     - -1.2 at sign-off (func/SS, ``hit_data[1]`` into ``u_config.hash_bucket[5]``, every data cell SLVT)
+     - -2.3 at sign-off (two endpoints)
+     - -2.9 at sign-off (FF, scan path ``u_context.read_mask[16]`` into ``u_context.read_base[192]`` SI)
      - 0
      - 0 by the router after seven iterations (27,458 after the first)
-     -
+     - 61,743 cells

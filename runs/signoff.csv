@@ -3,19 +3,19 @@ dre,bench_hit_rate_pct,100
 dre,bench_latency_cycles,7
 dre,bench_peak_end_ns,11065.7
 dre,bench_peak_start_ns,1757.55
-dre,cell_area_um2,9298.31
+dre,cell_area_um2,9309.07
 dre,core_area_um2,44900.7
 dre,die_area_um2,48878.1
 dre,excepted_endpoints,2424
 dre,exceptions,19
-dre,hold_slack_ns,0.002429
+dre,hold_slack_ns,-0.002926
 dre,max_delays_ns,12.727
 dre,period_ns,0.909
-dre,power_mw,61.5556
-dre,setup_slack_ns,0.005603
+dre,power_mw,61.567
+dre,setup_slack_ns,-0.001176
 dre,synth_cells,52651
 dre,timed_endpoints,63424
-dre,wire_length_um,805384
+dre,wire_length_um,805238
 dre_eco,bench_hit_rate_pct,100
 dre_eco,bench_latency_cycles,7
 dre_eco,bench_peak_end_ns,11065.7
