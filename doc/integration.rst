@@ -368,4 +368,4 @@ Open items
 
 * Release 1.2 (run r22) is not signed off: sign-off's electrical check finds four loads of ``net6075`` at up to 326.1 ps of slew at SS against 320 ps. Every other check passes: setup +5.6 ps at SS, hold +2.4 ps at FF, port skew 36.7 ps at SS, and the peak workload takes 61.56 mW at TT (estimate). It transfers every event word of a hit that cuts a packet short by edge 10, and its TAP reads a memory BIST run's result however ``tck`` ran during the run.
 * Release 1.0 (run r15) is signed off with SIGNOFF PASS (28 checks, and 29 with the release checks): setup +4.6 ps at SS, hold +1.1 ps at FF, 61.52 mW (estimate). In it, a hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound. Its MBIST_STATUS keeps the result of an earlier run when ``tck`` is stopped for a whole run, and a TAP reset less than one ``clk`` cycle after MBIST_RUN takes effect cancels the run (*Straubing-DRE design review*, DR22 and DR23).
-* The hit port's setup paths keep only +5.6 ps at SS in release 1.2 (+4.6 ps in release 1.0). They are the most likely place for a later run to miss.
+* The hit port's setup paths keep only +5.6 ps at SS in release 1.2's run r22 (+4.6 ps in release 1.0), and run r23 missed on one of them by 1.2 ps. They are the most likely place for a later run to miss.
