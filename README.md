@@ -4,7 +4,7 @@ Straubing-DRE is the rule dependency resolver of an application-identification p
 
 ![Routed layout of release 1.2 before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge (run r22)](runs/img/r22_eco.png)
 
-**Release 1.2 is not signed off yet.** Its sources carry two changes against release 1.0. A hit that cuts a configuration packet short is decoded at once, so every event word of every hit transfers by edge 10 without contention (`+test=config`). The crossing between the TAP and the memory BIST engine is mended: MBIST_STATUS reads a run's own result however `tck` ran during the run, and a TAP reset after MBIST_RUN has taken effect no longer cancels the run (design review DR22 and DR23, run r20). Run r21 took these sources from an empty build folder to sign-off and missed on one SRAM clock trunk's slew and on the input buffer's clock arrival. Run r22, at commit 3c6037f on run r21's global routes, mended both and gave **SIGNOFF FAIL dre: 27 passed; failed: electrical**: four loads of `net6075` see up to 326.1 ps at SS against 320 ps. Run r23, at commit 766f16b with a second slew repair on the trunk stage's global routes, mended that net and passed electrical and clocks, but gave **SIGNOFF FAIL dre: 27 passed; failed: slack**: setup -1.2 ps at SS on the hit port path `hit_data[1]` into `u_config.hash_bucket[5]`, and hold -2.9 ps at FF on one scan path. The column below gives run r22's figures, the run with the single miss of the smaller kind. Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+**Release 1.2 is not signed off yet.** Its sources carry two changes against release 1.0. A hit that cuts a configuration packet short is decoded at once, so every event word of every hit transfers by edge 10 without contention (`+test=config`). The crossing between the TAP and the memory BIST engine is mended: MBIST_STATUS reads a run's own result however `tck` ran during the run, and a TAP reset after MBIST_RUN has taken effect no longer cancels the run (design review DR22 and DR23, run r20). Run r21 took these sources from an empty build folder to sign-off and missed on one SRAM clock trunk's slew and on the input buffer's clock arrival. Run r22, at commit 3c6037f on run r21's global routes, mended both and gave **SIGNOFF FAIL dre: 27 passed; failed: electrical**: four loads of `net6075` see up to 326.1 ps at SS against 320 ps. Run r23, at commit 766f16b with a second slew repair on the trunk stage's global routes, mended that net and passed electrical and clocks, but gave **SIGNOFF FAIL dre: 27 passed; failed: slack**: setup -1.2 ps at SS on the hit port path `hit_data[1]` into `u_config.hash_bucket[5]`, and hold -2.9 ps at FF on one scan path. The column below gives run r22's figures. Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 **Release 1.0 is commit 107c278** (run r15, SIGNOFF PASS dre, 28 passed) and stays buildable at that commit as signed off. It has three open items: a hit that cuts a packet short and gives four event words transfers its last word at edge 11, one cycle over the bound (`latency_cut_packet`), MBIST_STATUS keeps a stale result when `tck` is stopped during a run (DR22), and a TAP reset less than one `clk` cycle after MBIST_RUN takes effect cancels the run while the status still reads the run before as passed (DR23).
 
