@@ -5,12 +5,23 @@ source $flow_dir/settings.tcl
 source $flow_dir/eco_common.tcl
 
 # Load the routed database and the route stage's parasitics
+# The SDC counts the port budgets from the register clock pin nearest the
+# mean arrival, chosen when it is read. Read before the parasitics, it chose
+# a pin on placement estimates: on run r23's eco database that pin arrived
+# 45 ps after the extracted mean at SS, and hit_data[1] into
+# u_config.hash_bucket[5] read -20.0 ps, where sign-off read -1.2 ps. Read
+# after them, the pin is within 1 ps of sign-off's and the path reads
+# -0.2 ps. The parasitics are read again after the SDC, whose port loads are
+# timed only from the next read.
 read_libraries
 read_db $build_dir/6_route.odb
+set_parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_route.spef
+}
 set clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
-set_parasitics
 set_flow_dont_use
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_route.spef
@@ -256,10 +267,10 @@ proc clock_buffers {cell} {
   }
   return $buffers
 }
-proc hold_state {} {
+proc hold_state {tight_limit} {
   set short [llength [find_timing_paths -path_delay min -slack_max 1 -group_path_count 10000 \
     -endpoint_path_count 1]]
-  set tight [llength [find_timing_paths -path_delay max -slack_max 5 -group_path_count 10000 \
+  set tight [llength [find_timing_paths -path_delay max -slack_max $tight_limit -group_path_count 10000 \
     -endpoint_path_count 1]]
   return [list [sta::worst_slack_cmd min] $short [sta::worst_slack_cmd max] \
     [sta::total_negative_slack_cmd max] $tight]
@@ -271,16 +282,21 @@ proc hold_state {} {
 # mended, and those registers then arrived 61.7 ps after the mean. A clock
 # buffer swap stays only if every port register stays within 38 ps of the
 # mean, or gets no further from it where one was over.
-set arrival_sum 0.0
-set arrival_count 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival]} {
-    set arrival_sum [expr {$arrival_sum + $arrival}]
-    incr arrival_count
+# The mean is taken once here; the last hold pass below takes it afresh
+# after each swap, since its swaps move most registers at once.
+proc register_arrivals {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
   }
+  return [list [expr {$sum / $count}] $count]
 }
-set mean_arrival [expr {$arrival_sum / $arrival_count}]
+lassign [register_arrivals] mean_arrival arrival_count
 set port_clock_pins [dict create]
 foreach path [find_timing_paths -from [get_ports {hit_valid hit_data* evt_ready}] -group_path_count 10000 \
     -endpoint_path_count 1] {
@@ -299,12 +315,16 @@ foreach name [dict keys $port_clock_pins] {
     lappend port_pins $pin
   }
 }
-proc port_spread {} {
+proc port_spread {{fresh 0}} {
+  set mean $::mean_arrival
+  if {$fresh} {
+    set mean [lindex [register_arrivals] 0]
+  }
   set worst 0.0
   foreach pin $::port_pins {
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival]} {
-      set worst [expr {max($worst, abs($arrival - $::mean_arrival))}]
+      set worst [expr {max($worst, abs($arrival - $mean))}]
     }
   }
   return $worst
@@ -320,62 +340,78 @@ proc clock_pin_slew {buffer} {
   }
   return $worst
 }
-set state [hold_state]
-set clock_swaps 0
-for {set round 1} {$round <= 6} {incr round} {
-  set pairs {}
-  foreach path [find_timing_paths -path_delay min -slack_max 1 -group_path_count 200 \
-      -endpoint_path_count 1 -sort_by_slack] {
-    set endpoint [get_property $path endpoint]
-    lappend pairs [list [get_cells -of_objects [get_property $path startpoint]] \
-      [get_cells -of_objects $endpoint] $endpoint]
-  }
-  if {![llength $pairs]} break
-  set tried [dict create]
-  set gained 0
-  foreach pair $pairs {
-    lassign $pair start end endpoint
-    if {[get_property $endpoint slack_min] >= 1.0} continue
-    set candidates {}
-    foreach buffer [clock_buffers $end] {
-      lappend candidates [list $buffer 1]
+# A round takes the hold paths under miss_limit and keeps a swap only if no
+# setup path falls under tight_limit and the port registers stay within
+# spread_limit of the mean. The first pass mends every path under 1 ps and
+# holds setup at 5 ps and the port registers at 38 ps. A last pass, after the
+# setup swaps below, takes only the misses left under 0 ps, holds setup at
+# 3 ps and the port registers at 43 ps, with the mean taken afresh: with the
+# SDC read after the parasitics, this session read run r23's register paths
+# within 0.1 ps of sign-off, its hit port paths within 1 ps, and its port
+# spread equal to sign-off's 37.5 ps. On run r24's first eco database,
+# u_context.read_mask[16] into u_context.read_base[192] SI was left at
+# -0.4 ps: every swap that the first pass tried put a setup path under 5 ps,
+# a hold path under 1 ps or a port register over 38 ps from the old mean.
+proc hold_clock_swaps {miss_limit tight_limit spread_limit fresh} {
+  global clock_swaps
+  set state [hold_state $tight_limit]
+  for {set round 1} {$round <= 6} {incr round} {
+    set pairs {}
+    foreach path [find_timing_paths -path_delay min -slack_max $miss_limit -group_path_count 200 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      set endpoint [get_property $path endpoint]
+      lappend pairs [list [get_cells -of_objects [get_property $path startpoint]] \
+        [get_cells -of_objects $endpoint] $endpoint]
     }
-    foreach buffer [clock_buffers $start] {
-      lappend candidates [list $buffer -1]
-    }
-    foreach candidate $candidates {
-      lassign $candidate buffer step
-      set name [$buffer getName]
-      if {[dict exists $tried "$name $step"]} continue
-      dict set tried "$name $step" 1
-      set master [[$buffer getMaster] getName]
-      set stepped [flavour_step $master $step]
-      if {$stepped eq "" || [get_lib_cells -quiet $stepped] eq ""} continue
-      set cell [get_cells $name]
-      set endpoint_before [get_property $endpoint slack_min]
-      set slew_before [clock_pin_slew $buffer]
-      set spread_before [port_spread]
-      replace_cell $cell $stepped
-      set now [hold_state]
-      set keep [expr {[get_property $endpoint slack_min] > $endpoint_before + 0.05
-        && [lindex $now 0] >= [lindex $state 0] - 1e-14 && [lindex $now 1] <= [lindex $state 1]
-        && [lindex $now 2] >= min([lindex $state 2], 0.0) - 1e-14
-        && [lindex $now 3] >= [lindex $state 3] - 1e-14 && [lindex $now 4] <= [lindex $state 4]
-        && [clock_pin_slew $buffer] <= max(62.0, $slew_before)
-        && [port_spread] <= max(38.0, $spread_before)}]
-      if {$keep} {
-        set state $now
-        incr clock_swaps
-        incr gained
-        puts [format "eco: clock buffer %s from %s to %s, hold %.2f ps, %d endpoints under 1 ps" \
-          $name $master $stepped [expr {[lindex $now 0] * 1e12}] [lindex $now 1]]
-      } else {
-        replace_cell $cell $master
+    if {![llength $pairs]} break
+    set tried [dict create]
+    set gained 0
+    foreach pair $pairs {
+      lassign $pair start end endpoint
+      if {[get_property $endpoint slack_min] >= $miss_limit} continue
+      set candidates {}
+      foreach buffer [clock_buffers $end] {
+        lappend candidates [list $buffer 1]
+      }
+      foreach buffer [clock_buffers $start] {
+        lappend candidates [list $buffer -1]
+      }
+      foreach candidate $candidates {
+        lassign $candidate buffer step
+        set name [$buffer getName]
+        if {[dict exists $tried "$name $step"]} continue
+        dict set tried "$name $step" 1
+        set master [[$buffer getMaster] getName]
+        set stepped [flavour_step $master $step]
+        if {$stepped eq "" || [get_lib_cells -quiet $stepped] eq ""} continue
+        set cell [get_cells $name]
+        set endpoint_before [get_property $endpoint slack_min]
+        set slew_before [clock_pin_slew $buffer]
+        set spread_before [port_spread $fresh]
+        replace_cell $cell $stepped
+        set now [hold_state $tight_limit]
+        set keep [expr {[get_property $endpoint slack_min] > $endpoint_before + 0.05
+          && [lindex $now 0] >= [lindex $state 0] - 1e-14 && [lindex $now 1] <= [lindex $state 1]
+          && [lindex $now 2] >= min([lindex $state 2], 0.0) - 1e-14
+          && [lindex $now 3] >= [lindex $state 3] - 1e-14 && [lindex $now 4] <= [lindex $state 4]
+          && [clock_pin_slew $buffer] <= max(62.0, $slew_before)
+          && [port_spread $fresh] <= max($spread_limit, $spread_before)}]
+        if {$keep} {
+          set state $now
+          incr clock_swaps
+          incr gained
+          puts [format "eco: clock buffer %s from %s to %s, hold %.2f ps, %d endpoints under 1 ps" \
+            $name $master $stepped [expr {[lindex $now 0] * 1e12}] [lindex $now 1]]
+        } else {
+          replace_cell $cell $master
+        }
       }
     }
+    if {!$gained} break
   }
-  if {!$gained} break
 }
+set clock_swaps 0
+hold_clock_swaps 1 5 38.0 0
 puts [format "eco: %d clock buffers swapped for hold, setup %.1f ps, hold %.1f ps" $clock_swaps \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
@@ -388,12 +424,12 @@ puts [format "eco: %d clock buffers swapped for hold, setup %.1f ps, hold %.1f p
 # time. A swap stays only if the endpoint gains, the worst setup slack and
 # its total negative slack get no worse, the worst hold slack stays at its
 # value or at 1 ps if that is lower, no further hold path falls under 1 ps,
-# and the clock pins that the buffer drives keep the slew rule above. Port
-# paths are left out: this session counts the hit port from another clock
-# reference than sign-off, and on run r14's eco database it read -17.3 ps
-# on hit_data[7] into u_config.hash_bucket[4], which sign-off passed. Run
-# r14's one sign-off miss was u_context.drain_select[10] into u_ctx_b0_lo
-# wd_in[76], -0.3 ps at SS, whose data cells are all SLVT already.
+# and the clock pins that the buffer drives keep the slew rule above. A port
+# path takes only the register side: the capturing register of an input,
+# the launching one of an output, and the port register guard above holds.
+# On run r23's eco database, clkbuf_leaf_92_clk_regs one flavour slower took
+# hit_data[1] into u_config.hash_bucket[5] from -0.2 to +9.0 ps and moved
+# those registers, 38 ps ahead of the mean, towards it.
 set setup_clock_target $setup_target
 proc setup_state {} {
   set short [llength [find_timing_paths -path_delay min -slack_max 1 -group_path_count 10000 \
@@ -410,10 +446,16 @@ for {set round 1} {$round <= 6} {incr round} {
     set endpoint [get_property $path endpoint]
     set startpoint [get_property $path startpoint]
     # A top-level port's pin has no instance part in its name
-    if {[string first / [get_full_name $startpoint]] < 0 || [string first / [get_full_name $endpoint]] < 0} {
-      continue
+    set start ""
+    set end ""
+    if {[string first / [get_full_name $startpoint]] >= 0} {
+      set start [get_cells -of_objects $startpoint]
     }
-    lappend pairs [list [get_cells -of_objects $startpoint] [get_cells -of_objects $endpoint] $endpoint]
+    if {[string first / [get_full_name $endpoint]] >= 0} {
+      set end [get_cells -of_objects $endpoint]
+    }
+    if {$start eq "" && $end eq ""} continue
+    lappend pairs [list $start $end $endpoint]
   }
   if {![llength $pairs]} break
   set tried [dict create]
@@ -421,11 +463,15 @@ for {set round 1} {$round <= 6} {incr round} {
   foreach pair $pairs {
     lassign $pair start end endpoint
     set candidates {}
-    foreach buffer [clock_buffers $end] {
-      lappend candidates [list $buffer -1]
+    if {$end ne ""} {
+      foreach buffer [clock_buffers $end] {
+        lappend candidates [list $buffer -1]
+      }
     }
-    foreach buffer [clock_buffers $start] {
-      lappend candidates [list $buffer 1]
+    if {$start ne ""} {
+      foreach buffer [clock_buffers $start] {
+        lappend candidates [list $buffer 1]
+      }
     }
     foreach candidate $candidates {
       lassign $candidate buffer step
@@ -464,6 +510,13 @@ for {set round 1} {$round <= 6} {incr round} {
 puts [format "eco: %d clock buffers swapped for setup, setup %.1f ps, hold %.1f ps, port spread %.1f ps" \
   $setup_clock_swaps [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
   [port_spread]]
+
+# The last hold pass, described above
+set first_swaps $clock_swaps
+hold_clock_swaps 0 3 43.0 1
+puts [format "eco: %d clock buffers swapped in the last hold pass, setup %.1f ps, hold %.1f ps, port spread %.1f ps" \
+  [expr {$clock_swaps - $first_swaps}] [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [port_spread 1]]
 
 # Swap the drivers of nets over the slew or capacitance limit
 # The SLVT flavour drives harder on the same footprint.

@@ -38,7 +38,7 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 | `make place` | Synthesis, floorplan, power grid, scan insertion and placement into `build/dre/` |
 | `make ci` | What CI runs after `make test`: sign-off of the sources and mutants beside the flow through placement, the early sign-off and the floorplan check |
 | `make route` | The clock trees, global routing and detailed routing; `DRT_END_ITER=N` stops the router after N iterations for a first look at a dirty layout |
-| `make eco` | Threshold swaps on the route stage's parasitics: the drivers of clock nets with slow clock pins and the cells of failing setup paths at SS to SLVT, the cells of short hold paths at FF one flavour slower, clock buffers on the branches of the hold misses left and of register and SRAM setup paths under 5 ps, and the drivers of slew and capacitance misses to SLVT. These swaps keep every routed wire, and the stage fails if one moved a pin |
+| `make eco` | Threshold swaps on the route stage's parasitics: the drivers of clock nets with slow clock pins and the cells of failing setup paths at SS to SLVT, the cells of short hold paths at FF one flavour slower, clock buffers on the branches of the hold misses left and of setup paths under 5 ps (a port path's register branch only), a last pass on the hold misses still left, and the drivers of slew and capacitance misses to SLVT. The stage reads its constraints after the parasitics, so that the port budgets count from the same reference register as sign-off's. These swaps keep every routed wire, and the stage fails if one moved a pin |
 | `make signoff` | The whole flow to GDS, its sign-off (`signoff/dre.toml`) and the project's own checks on the final database |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script; `make views-selftest` then shows that each read-back refuses a damaged view |
 
