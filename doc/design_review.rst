@@ -153,7 +153,7 @@ The change of release 1.1, which decodes a hit that cuts a packet short at once,
 Memory BIST crossing
 --------------------
 
-Two faults of the crossing between the TAP and the memory BIST engine were found in the logic that releases 1.0 and 1.1 share, each with a failing bench case (run r20). They are mended in release 1.2 (see *Straubing-DRE plan*, Clocks, resets and modes).
+Two faults of the crossing between the TAP and the memory BIST engine were found in the logic that releases 1.0 and 1.1 share, each with a failing bench case (run r20). They are mended in release 1.2 (see *Straubing-DRE plan*, Clocks, resets and modes). Sign-off's gate-level simulation of run r24 ran ``+test=tap``, ``+test=mbist`` and ``+test=mbist_fault`` on the synthesized and the final netlist, from three random power-up states and from all ones, and all passed.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Straubing-DRE integration notes
 
 Straubing-DRE is the rule dependency resolver of one match-engine cluster, and the processor places four copies of it. Each copy is a flat asap7 block with its own core clock domain, its own test access port and its own power bumps. It takes hits from the match engines adjacent on its west edge and sends events to the flow-action block farther east. The ports and their behaviour are specified in *Straubing-DRE interface*, and the structure, floorplan and grid in *Straubing-DRE plan*. These notes give what you need to place, connect, time and test the block.
 
-These notes describe release 1.2 of the block, which is not signed off yet. Its database of run r22 (commit 3c6037f) passes every sign-off check but one: four loads of one net see up to 326.1 ps of slew at SS against 320 ps (see *Straubing-DRE runs*, run r22). Release 1.2 is laid out anew. Its outline, pins, pin order and bumps are those of release 1.0, because the floorplan fixes them in numbers, and its timing models, netlist and parasitics are its own. The views and figures below are run r22's. Release 1.0 (commit 107c278, run r15) is the signed-off release and stays buildable at its commit, with the faults that the open items below name. Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
+These notes describe release 1.2 of the block, commit e7501af, signed off at the level ``dre`` by run r24 (SIGNOFF PASS, 28 checks, and the release checks passed too; see *Straubing-DRE runs*, run r24). Release 1.2 is laid out anew. Its outline, pins, pin order and bumps are those of release 1.0, because the floorplan fixes them in numbers, and its timing models, netlist and parasitics are its own. The views and figures below are run r24's. Release 1.0 (commit 107c278, run r15) stays buildable at its commit, with the faults that the open items below name. Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
 
 Views
 -----
@@ -12,9 +12,9 @@ Views
 
 ::
 
-   make views VIEWS_BUILD=DIR -o DIR/6_final.gds RUN_NAME=r22
+   make views VIEWS_BUILD=DIR -o DIR/6_final.gds RUN_NAME=r24
 
-Every view session uses one thread, and ``FLOW_THREADS`` sets how many run at once. The views of run r22 took about 2 minutes at ``FLOW_THREADS=2``, most of it in reading the parasitics of the routed block.
+Every view session uses one thread, and ``FLOW_THREADS`` sets how many run at once. The views of run r24 took about 3 minutes at ``FLOW_THREADS=2``, most of it in reading the parasitics of the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ Every view session uses one thread, and ``FLOW_THREADS`` sets how many run at on
 
    * - View
      - Contents
-     - Size, run r22
+     - Size, run r24
    * - ``dre.gds``
      - Layout of the block. The SRAM cells are empty, because the kit's ``fakeram_256x128`` has an abstract only
      - 111 MB
@@ -40,7 +40,7 @@ Every view session uses one thread, and ``FLOW_THREADS`` sets how many run at on
      - 144 MB
    * - ``dre_func.sdc``, ``dre_shift.sdc``, ``dre_mbist.sdc``
      - Constraints of each mode, every value resolved (see `Constraints`_)
-     - 74 to 80 kB each
+     - 77 to 81 kB each
    * - ``dre_bumps.txt``
      - Bump map: bump, net and pad centre in um
      - 1 kB
@@ -62,14 +62,14 @@ Each view is read back by script, and ``make views`` fails on any error:
 Outline and keep-outs
 ---------------------
 
-The outline of run r22, from the floorplan report of the views:
+The outline of run r24, from the floorplan report of the views:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run r22
+     - Run r24
    * - Die
      - 312.660 x 156.330 um
    * - Core
@@ -97,7 +97,7 @@ Every signal pin is 0.24 um deep and 0.024 um wide. The budgets below are the de
    * - Ports
      - Edge
      - Layer
-     - Position, run r22
+     - Position, run r24
      - Budget outside the block
    * - ``hit_data[63:0]``, ``hit_ready``, ``hit_valid``, ``rst_n``, ``clk``
      - West
@@ -133,24 +133,24 @@ The ``clk`` tree inside the block is built from BUFx12 and routed on M4 to M7. I
    :widths: 25 40 35
 
    * - Corner
-     - Insertion delay, run r22
+     - Insertion delay, run r24
      - Source
    * - SS, 0.63 V, 100 C
-     - 318.7 to 401.6 ps
+     - 336.6 to 415.2 ps
      - ``dre_slow.lib``
    * - TT, 0.70 V, 25 C
-     - 245.4 to 317.2 ps
+     - 259.3 to 327.6 ps
      - ``dre_typical.lib``
    * - FF, 0.77 V, 0 C
-     - 203.5 to 271.6 ps
+     - 215.2 to 277.0 ps
      - ``dre_fast.lib``
 
-Balance your tree so that the neighbours' registers are clocked at the block's mean arrival, because that is what the port budgets count from. Sign-off of run r22 measured a mean register clock arrival of 379.3 ps at SS and a port skew of 36.7 ps at SS (*Straubing-DRE runs*, run r22). The timing of the SRAM clock pins rests on the typical-only SRAM model, so it is an estimate.
+Balance your tree so that the neighbours' registers are clocked at the block's mean arrival, because that is what the port budgets count from. Sign-off of run r24 measured a mean register clock arrival of 389.0 ps at SS and a port skew of 38.8 ps at SS (*Straubing-DRE runs*, run r24). The timing of the SRAM clock pins rests on the typical-only SRAM model, so it is an estimate.
 
 Timing models
 -------------
 
-Each model is written in an OpenROAD session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output. The models are written in ``func`` from the resolved functional constraints less ``set_driving_cell``, so that the driver of the ``clk`` port is not counted into every arc. Every arc is referred to the ``clk`` or ``tck`` pin and so contains the insertion delay. A few arcs of run r22, each the larger of its rising and falling values:
+Each model is written in an OpenROAD session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output. The models are written in ``func`` from the resolved functional constraints less ``set_driving_cell``, so that the driver of the ``clk`` port is not counted into every arc. Every arc is referred to the ``clk`` or ``tck`` pin and so contains the insertion delay. A few arcs of run r24, each the larger of its rising and falling values:
 
 .. list-table::
    :header-rows: 1
@@ -161,28 +161,28 @@ Each model is written in an OpenROAD session of its own with only its corner loa
      - TT
      - FF
    * - ``clk`` to ``evt_data[0]``, 5.76 fF
-     - 469.2 ps
-     - 355.7 ps
-     - 291.2 ps
+     - 491.6 ps
+     - 370.9 ps
+     - 302.0 ps
    * - ``clk`` to ``evt_valid``, 5.76 fF
-     - 604.4 ps
-     - 458.0 ps
-     - 375.5 ps
+     - 618.9 ps
+     - 471.7 ps
+     - 388.2 ps
    * - ``hit_data[0]`` setup, hold
-     - 49.2, 212.3 ps
-     - 33.2, 180.3 ps
-     - 29.1, 160.8 ps
+     - 38.0, 226.4 ps
+     - 20.1, 191.0 ps
+     - 20.9, 169.3 ps
    * - ``evt_ready`` setup, hold
-     - -6.0, 252.2 ps
-     - -19.8, 201.2 ps
-     - -25.2, 171.7 ps
+     - -27.5, 269.4 ps
+     - -34.6, 214.7 ps
+     - -35.9, 182.8 ps
 
 ``scan_en`` and ``test_mode`` are held low in ``func`` and have no arcs. For scan shift and memory BIST, time the block from its netlist, its parasitics and the mode's constraints. The models' VDD and VSS are supply pins on the corner's nominal voltage.
 
 Constraints
 -----------
 
-Each mode's file stands alone. It is written by OpenROAD's timer from the block's own constraints after the built tree and the extracted parasitics are read at SS and FF, so every value and every object is resolved, and it needs no other file, variable or command. The input and output delays are given with ``-reference_pin`` on the clock pin of the register nearest the mean clock arrival, which in run r22 is ``u_context.gen_entry[5].context_q[227]$_DFF_P_/CLK`` in ``func`` and ``mbist``, ``u_config.header[1]$_DFFE_PP_/CLK`` in ``shift``, and ``u_tap.idcode_shift_q[25]$_DFFE_PN0P_/CLK`` for ``tck``. These are names of the routed netlist and change with every run.
+Each mode's file stands alone. It is written by OpenROAD's timer from the block's own constraints after the built tree and the extracted parasitics are read at SS and FF, so every value and every object is resolved, and it needs no other file, variable or command. The input and output delays are given with ``-reference_pin`` on the clock pin of the register nearest the mean clock arrival, which in run r24 is ``u_context.gen_entry[15].context_q[156]$_DFF_P_/CLK`` in ``func`` and ``mbist``, ``u_mbist.g_ram[4].bus_addr_q[7]$_DFF_P_/CLK`` in ``shift``, and ``u_tap.status_shift_q[3]$_DFFE_PN0P_/CLK`` for ``tck``. These are names of the routed netlist and change with every run.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ The written files keep no comments, so the reason for each exception is found in
 Bumps and supply
 ----------------
 
-The supply enters only at VDD and VSS bumps, and the block has no supply pins other than its pads on M9. The pads sit on a 50 um staggered array, with rows 50 um apart, each row offset by 25 um from the next, and VDD and VSS alternating along each row. Every pad must have a bump of its own net above it, and the block must not be fed through a ring or through straps from outside. The bumps of run r22, named by row from the south and column from the west, with pad centres in um from the block's lower left corner:
+The supply enters only at VDD and VSS bumps, and the block has no supply pins other than its pads on M9. The pads sit on a 50 um staggered array, with rows 50 um apart, each row offset by 25 um from the next, and VDD and VSS alternating along each row. Every pad must have a bump of its own net above it, and the block must not be fed through a ring or through straps from outside. The bumps of run r24, named by row from the south and column from the west, with pad centres in um from the block's lower left corner:
 
 .. list-table::
    :header-rows: 1
@@ -289,9 +289,9 @@ The supply enters only at VDD and VSS bumps, and the block has no supply pins ot
      - 268.830
      - 128.165
 
-In run r22 each pad is drawn on M9 as four fingers of 1.6 um, 4 um apart, which span 13.6 x 16 um around the pad centre, because the rules allow M9 no wider than 2 um. The array is centred on the core.
+In run r24 each pad is drawn on M9 as four fingers of 1.6 um, 4 um apart, which span 13.6 x 16 um around the pad centre, because the rules allow M9 no wider than 2 um. The array is centred on the core.
 
-The block's static drop limit is 3% per net at 1.25 times its peak workload's power, which is 2.4% at that power. It counts the drop from the block's own bumps to its cells. The drops of the package and of anything between the supply and the bumps come on top of it, so the chip's budget must hold the block's share and those drops together. In run r22 sign-off measured 1.095% on VDD and 1.139% on VSS at the workload's power, which is 1.37% and 1.42% at 1.25 times that power (estimates, *Straubing-DRE runs*, run r22).
+The block's static drop limit is 3% per net at 1.25 times its peak workload's power, which is 2.4% at that power. It counts the drop from the block's own bumps to its cells. The drops of the package and of anything between the supply and the bumps come on top of it, so the chip's budget must hold the block's share and those drops together. In run r24 sign-off measured 1.090% on VDD and 1.133% on VSS at the workload's power, which is 1.36% and 1.42% at 1.25 times that power (estimates, *Straubing-DRE runs*, run r24).
 
 Resets
 ------
@@ -320,7 +320,7 @@ Test access
 Scan
 ~~~~
 
-Every core register is on one of 16 scan chains, balanced to within one flip-flop. In run r22 the 16 chains hold 9,579 flip-flops, 598 to 599 each. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan flip-flop has only an inverted output, so some chains invert, and ``dre_scan_chains.txt`` gives the polarity of each flip-flop. The reset synchronizers and the TAP's registers are not on the chains. With ``test_mode`` high the core reset bypasses its synchronizer, so your patterns control ``rst_n`` directly. In functional use, hold ``scan_en`` and ``test_mode`` low.
+Every core register is on one of 16 scan chains, balanced to within one flip-flop. In run r24 the 16 chains hold 9,579 flip-flops, 598 to 599 each. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan flip-flop has only an inverted output, so some chains invert, and ``dre_scan_chains.txt`` gives the polarity of each flip-flop. The reset synchronizers and the TAP's registers are not on the chains. With ``test_mode`` high the core reset bypasses its synchronizer, so your patterns control ``rst_n`` directly. In functional use, hold ``scan_en`` and ``test_mode`` low.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -366,6 +366,6 @@ Open items
 * The SRAM is the kit's ``fakeram_256x128``, which has a typical Liberty only and no layout. Every SRAM timing and power figure is an estimate, and the GDS holds empty SRAM cells.
 * The timing models cover ``func`` only.
 
-* Release 1.2 (run r22) is not signed off: sign-off's electrical check finds four loads of ``net6075`` at up to 326.1 ps of slew at SS against 320 ps. Every other check passes: setup +5.6 ps at SS, hold +2.4 ps at FF, port skew 36.7 ps at SS, and the peak workload takes 61.56 mW at TT (estimate). It transfers every event word of a hit that cuts a packet short by edge 10, and its TAP reads a memory BIST run's result however ``tck`` ran during the run.
+* Release 1.2 (run r24) is signed off: setup +4.8 ps at SS, hold +1.1 ps at FF, port skew 38.8 ps at SS against 45.45 ps, and the peak workload takes 61.56 mW at TT (estimate). It transfers every event word of a hit that cuts a packet short by edge 10, and its TAP reads a memory BIST run's result however ``tck`` ran during the run.
 * Release 1.0 (run r15) is signed off with SIGNOFF PASS (28 checks, and 29 with the release checks): setup +4.6 ps at SS, hold +1.1 ps at FF, 61.52 mW (estimate). In it, a hit that cuts a configuration packet short and gives four event words transfers its last word at edge 11, one cycle over the 10-cycle bound. Its MBIST_STATUS keeps the result of an earlier run when ``tck`` is stopped for a whole run, and a TAP reset less than one ``clk`` cycle after MBIST_RUN takes effect cancels the run (*Straubing-DRE design review*, DR22 and DR23).
-* The hit port's setup paths keep only +5.6 ps at SS in release 1.2's run r22 (+4.6 ps in release 1.0), and run r23 missed on one of them by 1.2 ps. They are the most likely place for a later run to miss.
+* Release 1.2's margins are thin: +4.8 ps of setup at SS on register paths into ``u_context.read_base``, +13.2 ps on the hit port, and +1.1 ps of hold at FF on scan paths. A later run of the layout is most likely to miss there.

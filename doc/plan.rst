@@ -283,7 +283,7 @@ Release 1.0's routed tree misses the spread target. On run r15's final database 
      - 50.6 ps
      - 248.1 to 276.1 ps against 258.3 ps
 
-The earliest and the latest registers are both in write-back buffer entries (``u_context.gen_entry[15]`` at 379.5 ps and ``gen_entry[14]`` at 472.7 ps at SS), each of which is a gated branch of 256 registers. Step 3 balances a branch's mean only in steps of one delay buffer (about 27 ps) and never pulls a late branch earlier, and the spread inside the long entry branches stays as the builder left it. Those two effects set the figure, and about 6,000 hold buffers after the tree pay for it. Release 1.1 keeps the tree, since its ECO adds no register and no clock cell; it routes four leaf nets again, and on its final database (run r18) the same script reads 70.0 ps from the 1st to the 99th percentile at SS (93.1 ps first to last) and 40.6 ps at FF. Release 1.2's tree, built anew, reads 62.5 ps from the 1st to the 99th percentile at SS (77.6 ps first to last) and 42.2 ps at FF on run r22's final database, so the target is still missed.
+The earliest and the latest registers are both in write-back buffer entries (``u_context.gen_entry[15]`` at 379.5 ps and ``gen_entry[14]`` at 472.7 ps at SS), each of which is a gated branch of 256 registers. Step 3 balances a branch's mean only in steps of one delay buffer (about 27 ps) and never pulls a late branch earlier, and the spread inside the long entry branches stays as the builder left it. Those two effects set the figure, and about 6,000 hold buffers after the tree pay for it. Release 1.1 keeps the tree, since its ECO adds no register and no clock cell; it routes four leaf nets again, and on its final database (run r18) the same script reads 70.0 ps from the 1st to the 99th percentile at SS (93.1 ps first to last) and 40.6 ps at FF. Release 1.2's tree, built anew, reads 50.1 ps from the 1st to the 99th percentile at SS (70.6 ps first to last, from ``u_context.drain_select`` at 387.6 ps to ``u_mbist.group_mismatch_q`` at 458.2 ps, with gated branch means from 393.2 to 441.0 ps about a register mean of 415.5 ps) and 40.0 ps at FF on run r24's final database, so the target is still missed.
 
 The ``tck`` tree is built the same way and serves only the TAP. The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival of the built tree.
 
@@ -682,7 +682,7 @@ On run r11's routed database the hold swaps changed 432 cells in two rounds. The
      - -19.7 ps
      - -6.3 ps
 
-The FF misses left are SRAM inputs whose cells are all RVT already, such as ``u_mbist.g_ram[8].bus_addr_q[5]`` into ``u_cand_w0`` (the SRAM's clock arrives 65 ps after the register's), and scan shift paths whose launching register is RVT. Each of them is a skew between two branches, so the stage then swaps clock buffers, which also keep their pins. For each path under 1 ps of hold slack at FF it tries, one buffer at a time, the buffers from the capturing register or SRAM up to the first cell that is not a buffer one flavour faster, and those of the launching register one flavour slower. A swap stays only if the endpoint gains, the worst hold slack and the number of hold paths under 1 ps get no worse, setup and its total negative slack get no worse, no setup path falls under 5 ps, and the register and SRAM clock pins that the buffer drives stay within 62 ps at SS or get no slower. Every register on a port path must also stay within 38 ps of the mean register arrival at SS, or get no further from it, because sign-off allows 45.45 ps there, and a path that earlier swaps of the round have taken to 1 ps is not tried again. Without these two rules, three swaps of run r21 slowed the branch above ``u_input.buffer_word`` for endpoints already mended, and those registers arrived 61.7 ps after the mean at SS. The 5 ps rule is there because the stage's session, with both corners and the implementation constraints, reads setup about 3 ps away from sign-off's one-corner modes. Without it, 37 swaps on run r11 took hold at FF to +1.1 ps but func setup at SS to -0.6 ps. With it, 35 swaps on run r11's database (a session of 17 minutes at 3 threads) gave, one corner a session:
+The FF misses left are SRAM inputs whose cells are all RVT already, such as ``u_mbist.g_ram[8].bus_addr_q[5]`` into ``u_cand_w0`` (the SRAM's clock arrives 65 ps after the register's), and scan shift paths whose launching register is RVT. Each of them is a skew between two branches, so the stage then swaps clock buffers, which also keep their pins. For each path under 1 ps of hold slack at FF it tries, one buffer at a time, the buffers from the capturing register or SRAM up to the first cell that is not a buffer one flavour faster, and those of the launching register one flavour slower. A swap stays only if the endpoint gains, the worst hold slack and the number of hold paths under 1 ps get no worse, setup and its total negative slack get no worse, no setup path falls under 5 ps, and the register and SRAM clock pins that the buffer drives stay within 62 ps at SS or get no slower. Every register on a port path must also stay within 38 ps of the mean register arrival at SS, or get no further from it, because sign-off allows 45.45 ps there, and a path that earlier swaps of the round have taken to 1 ps is not tried again. Without these two rules, three swaps of run r21 slowed the branch above ``u_input.buffer_word`` for endpoints already mended, and those registers arrived 61.7 ps after the mean at SS. The 5 ps rule leaves room for the stage's session, which has both corners and the implementation constraints, where sign-off times one corner and one mode at a time; on run r23's eco database the two read register paths within 0.1 ps of each other. Without it, 37 swaps on run r11 took hold at FF to +1.1 ps but func setup at SS to -0.6 ps. With it, 35 swaps on run r11's database (a session of 17 minutes at 3 threads) gave, one corner a session:
 
 .. list-table::
    :header-rows: 1
@@ -708,7 +708,9 @@ Most of the swaps are leaf and branch buffers of the context entries' gated cloc
 
 Slew misses that appear with the routed wires need new cells, so slew is repaired at global route with a 30% margin, against 20% at placement and after the tree. In run r11 a net of 28 loads read 255.7 ps at global route, just under the 20% margin's 256 ps, and 334 ps once routed. The 30% margin took 315 buffers on 169 nets of run r11's tree.
 
-Setup paths between registers or SRAMs that stay under 5 ps after the threshold swaps, with every data cell at SLVT or held for hold, are then given time by the clock in the same way. The capturing branch's buffers go one flavour slower and the launching branch's one flavour faster, one buffer at a time. A swap stays only if the endpoint gains, setup and its total negative slack get no worse, the worst hold slack stays at its value or at 1 ps if that is lower, no further hold path falls under 1 ps, and the clock pin slew rule above holds. Port paths are left out, because the stage's session, with both corners, counts the hit port from another clock reference than sign-off. On run r14's database it read -17.3 ps on ``hit_data[7]`` into ``u_config.hash_bucket[4]``, which sign-off passed (+4.6 ps in run r14e). On that database, five swaps (the clock of ``u_ctx_b0_lo`` one flavour slower, the leaf of ``u_context.drain_select[10]`` faster, and three more) took sign-off's one miss, -0.3 ps at SS into ``u_ctx_b0_lo`` ``wd_in[76]``, to a pass, and the whole sign-off passed (run r14e).
+Setup paths that stay under 5 ps after the threshold swaps, with every data cell at SLVT or held for hold, are then given time by the clock in the same way. The capturing branch's buffers go one flavour slower and the launching branch's one flavour faster, one buffer at a time; a port path has only its register's branch. A swap stays only if the endpoint gains, setup and its total negative slack get no worse, the worst hold slack stays at its value or at 1 ps if that is lower, no further hold path falls under 1 ps, and the clock pin slew and port register rules above hold. The port budgets count from the register clock pin nearest the mean arrival, which the SDC picks when it is read, so the stage reads its constraints after the route's parasitics, and reads the parasitics again for the port loads. Read before them, the pin was chosen on placement estimates: on run r23's eco database it arrived 45 ps after the extracted mean at SS, and the session read ``hit_data[1]`` into ``u_config.hash_bucket[5]`` at -20.0 ps where sign-off read -1.2 ps. Read after them, the session read -0.2 ps there. On run r24, six buffers of the ungated tree went one flavour slower (``clkbuf_leaf_92_clk_regs`` with ``clkbuf_3_4_0_clk_regs`` and ``clkbuf_2_2_0_clk_regs`` above it, ``clkbuf_leaf_84_clk_regs``, ``clkbuf_leaf_108_clk_regs`` and ``clkbuf_4_2__f_clk_regs``). Their registers are mostly in ``u_hash`` and ``u_config``, whose port registers arrived up to 37.5 ps before the mean at SS in run r23, and sign-off's worst hit port path at SS went from -1.2 ps in run r23 to +13.2 ps (``hit_data[1]`` into ``u_config.hash_positions[14]``).
+
+A last hold pass follows the setup swaps. It takes only the hold paths left under 0 ps, lets no setup path fall under 3 ps, and holds the port registers within 43 ps of a mean taken afresh after each swap, since its swaps can move most registers at once. On run r24 the first pass left ``u_context.read_mask[16]`` into ``u_context.read_base[192]`` SI, a scan path between the ungated tree and the context read branch, at -0.4 ps: every swap it tried put a setup path under 5 ps, a hold path under 1 ps or a port register over 38 ps from the first mean. The last pass took ``clkbuf_regs_0_clk``, the root of the ungated tree, to RVT: that path to +1.6 ps, the worst hold at FF to +1.1 ps, the worst setup at SS to +4.8 ps (``u_context.issue_slot[5]`` into ``u_context.read_base[194]``), and sign-off's port skew at SS to 38.8 ps against 45.45 ps.
 
 A hold stage that adds cells can be run after it (``make hold``), but it is not part of the flow yet. It repairs the remaining slew with a 5% margin and hold at SS, TT and FF with a 5 ps margin, on the eco stage's extraction, with the new nets estimated from placement. The new cells are legalized around the locked ones, and the changed nets lose their wires. The detailed router then routes those nets, with the guides of every kept net taken off. On run r11 the repair took hold at FF from -19.7 to +5.0 ps and the slew misses from 7 to 0 with 385 new cells on 721 nets, but the router twice ripped up a kept net whose pin it then found without an access point (DRT-1231), and after the second start it stayed at about 930 violations from its third iteration on. The stage is left out until its route converges, so the final database is the eco stage's.
 

@@ -8,11 +8,11 @@ dre,core_area_um2,44900.7
 dre,die_area_um2,48878.1
 dre,excepted_endpoints,2424
 dre,exceptions,19
-dre,hold_slack_ns,-0.002926
+dre,hold_slack_ns,0.001073
 dre,max_delays_ns,12.727
 dre,period_ns,0.909
-dre,power_mw,61.567
-dre,setup_slack_ns,-0.001176
+dre,power_mw,61.5591
+dre,setup_slack_ns,0.004826
 dre,synth_cells,52651
 dre,timed_endpoints,63424
 dre,wire_length_um,805238

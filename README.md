@@ -2,31 +2,33 @@
 
 Straubing-DRE is the rule dependency resolver of an application-identification processor, one of four in the chip, one per match-engine cluster. It takes one hit per cycle on a 64-bit valid/ready stream, records the hit in a 256-bit Bloom context of its flow (1,024 flows in eight SRAMs), reads the hit's candidate bucket from four more SRAMs, checks each candidate rule against the flow's history and sends the rules that fire on a 64-bit event stream. Configuration packets travel in-band on the hit stream. The block is a flat ASAP7 design at 1.1 GHz with about 50,000 standard cells and 12 `fakeram_256x128` macros, with full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of release 1.2 before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge (run r22)](runs/img/r22_eco.png)
+![Routed layout of release 1.2 before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge (run r24)](runs/img/r24_eco.png)
 
-**Release 1.2 is not signed off yet.** Its sources carry two changes against release 1.0. A hit that cuts a configuration packet short is decoded at once, so every event word of every hit transfers by edge 10 without contention (`+test=config`). The crossing between the TAP and the memory BIST engine is mended: MBIST_STATUS reads a run's own result however `tck` ran during the run, and a TAP reset after MBIST_RUN has taken effect no longer cancels the run (design review DR22 and DR23, run r20). Run r21 took these sources from an empty build folder to sign-off and missed on one SRAM clock trunk's slew and on the input buffer's clock arrival. Run r22, at commit 3c6037f on run r21's global routes, mended both and gave **SIGNOFF FAIL dre: 27 passed; failed: electrical**: four loads of `net6075` see up to 326.1 ps at SS against 320 ps. Run r23, at commit 766f16b with a second slew repair on the trunk stage's global routes, mended that net and passed electrical and clocks, but gave **SIGNOFF FAIL dre: 27 passed; failed: slack**: setup -1.2 ps at SS on the hit port path `hit_data[1]` into `u_config.hash_bucket[5]`, and hold -2.9 ps at FF on one scan path. The column below gives run r22's figures. Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+**Release 1.2 is commit e7501af, signed off at the level `dre`.** Run r24 built it in a fresh clone with an empty build folder and an empty HOME: `make route`, then `make signoff SIGNOFF_FLAGS=--record`, which gave **SIGNOFF PASS dre: 28 passed**, and the project's own checks passed on its final database. `signoff run signoff/dre.toml --release` on that database gave SIGNOFF PASS dre, 29 passed, and `make views` built and read back every view. The first make ran at commit 8029c92, whose inputs to every stage up to detailed routing are those of e7501af, so the content stamps kept those stages and the second make started at the eco stage. Release 1.2 carries two changes against release 1.0. A hit that cuts a configuration packet short is decoded at once, so every event word of every hit transfers by edge 10 without contention (`+test=config`). The crossing between the TAP and the memory BIST engine is mended: MBIST_STATUS reads a run's own result however `tck` ran during the run, and a TAP reset after MBIST_RUN has taken effect no longer cancels the run (design review DR22 and DR23, run r20). `signoff/pending` is empty. Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 **Release 1.0 is commit 107c278** (run r15, SIGNOFF PASS dre, 28 passed) and stays buildable at that commit as signed off. It has three open items: a hit that cuts a packet short and gives four event words transfers its last word at edge 11, one cycle over the bound (`latency_cut_packet`), MBIST_STATUS keeps a stale result when `tck` is stopped during a run (DR22), and a TAP reset less than one `clk` cycle after MBIST_RUN takes effect cancels the run while the status still reads the run before as passed (DR23).
 
 **Release 1.1 was not released.** It closed `latency_cut_packet` as an ECO on release 1.0's final database (run r18, SIGNOFF PASS dre_eco, 29 passed, 32 cells added and 120 nets routed again), and it shares release 1.0's two memory BIST faults. Release 1.2 carries its change in the RTL and is laid out anew, so its scripts and patches (`eco/`, `signoff/dre_eco.toml`) stay in the tree outside the build and CI. They run at commit 5cccdd8, where `make signoff-eco` rebuilds it on release 1.0's final database.
 
-| Target | Specification | Release 1.2, run r22 (commit 3c6037f, not signed off) | Release 1.0, run r15 (commit 107c278) |
+| Target | Specification | Release 1.2, run r24 (commit e7501af) | Release 1.0, run r15 (commit 107c278) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +5.6 ps in func, +5.8 ps in mbist; +128.9 ps at TT, +187.5 ps at FF (sign-off) | +4.6 ps in func and mbist (port path `hit_data[7]` into `u_config.hash_bucket[4]`); +117.1 ps at TT, +177.1 ps at FF (sign-off) |
-| Hold at FF | WNS >= 0 | +2.4 ps (+8.7 ps at TT, +10.4 ps at SS), every mode | +1.1 ps (+4.6 ps at TT, +3.6 ps at SS), every mode |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup WNS >= 0 | +4.8 ps in func and mbist (`u_context.issue_slot[5]` into `u_context.read_base[194]`; the hit port +13.2 ps); +126.4 ps at TT, +177.4 ps at FF (sign-off) | +4.6 ps in func and mbist (port path `hit_data[7]` into `u_config.hash_bucket[4]`); +117.1 ps at TT, +177.1 ps at FF (sign-off) |
+| Hold at FF | WNS >= 0 | +1.1 ps (+4.0 ps at TT, +6.3 ps at SS), every mode | +1.1 ps (+4.6 ps at TT, +3.6 ps at SS), every mode |
 | Throughput, peak workload | 100% | 100.00% (sign-off bench figure) | 100.00% (sign-off bench figure); seeds 94 and 98 of 160 measure 99.98% and 99.99%, bursts on one bank that fill the write-back buffer |
 | Hit-to-event latency | 10 cycles at most | 7 in the workload, transfer to transfer; 7 to 10 for every cut case, asserted by `+test=config` | 7 in the workload; 11 for a four-word hit that cuts a configuration packet short (open, `latency_cut_packet`) |
 | Memory BIST status and start | MBIST_STATUS gives the last run's result; IEEE 1149.1 lets `tck` stop; a TAP reset changes nothing in the core | met: `+test=mbist`, `+test=mbist_fault` and `+test=tap` (run r20 shows them failing on the unmended RTL) | open: DR22 and DR23 |
-| SLVT share | 35% of instances at most | not measured (the own checks run only after a passing sign-off) | 5.54% of the final database's standard cells (scripts/vt_share.tcl) |
-| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.139% at the workload's power on the worse rail (sign-off ir, estimate) | 1.113% on VDD, 1.380% on VSS at the workload's power (1.39% and 1.73% scaled to 1.25 x; sign-off ir, bumps only, estimate) |
-| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.56 mW in all, 38.35 mW in the SRAMs (sign-off power, estimate) | 61.52 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) |
-| Clock pin slew at TT | 60 ps | 47.9 ps, no pin over; port skew 36.7 ps at SS against 45.45 ps. Signal slew: four pins at up to 326.1 ps at SS against 320 ps (open) | 48.2 ps, no pin over; port skew 42.5 ps at SS against 45.45 ps |
+| SLVT share | 35% of instances at most | 4.97% of the final database's standard cells (scripts/vt_share.tcl) | 5.54% of the final database's standard cells (scripts/vt_share.tcl) |
+| Static IR drop at 1.25 x peak | 3% per rail at 1.25 x peak, so 2.4% at the workload's own power | 1.090% on VDD, 1.133% on VSS at the workload's power (1.36% and 1.42% scaled to 1.25 x; sign-off ir, bumps only, estimate) | 1.113% on VDD, 1.380% on VSS at the workload's power (1.39% and 1.73% scaled to 1.25 x; sign-off ir, bumps only, estimate) |
+| Power, peak workload at TT | every SRAM counted as active, at least 2.8 mW each (33.6 mW in all) | 61.56 mW in all, 38.33 mW in the SRAMs (sign-off power, estimate) | 61.52 mW in all, 38.24 mW in the SRAMs (sign-off power, estimate) |
+| Clock pin slew at TT | 60 ps | 55.1 ps, no pin over; port skew 38.8 ps at SS against 45.45 ps | 48.2 ps, no pin over; port skew 42.5 ps at SS against 45.45 ps |
 | Utilization at the floorplan | 54% | 53.92% | 53.91% |
 | Outline | 2:1, long east-west; die 48,600 to 48,900 um2 | die 312.660 x 156.330 um (48,878 um2), core 304.020 x 147.690 um | the same |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.29% of branches | 100% of lines, 99.63% of branches |
 
-The flow is pinned to 8 threads, and 11 for detailed routing, which takes about 70 to 90 minutes and 34 GB, so two routing sessions do not fit on a 48 GB machine at once. Run r21 took 2 h 19 min from an empty build folder to its sign-off, and run r22 1 h 37 min from the trunk stage on. Stage times and peaks are in the run records.
+The flow is pinned to 8 threads, and 11 for detailed routing, which takes about 70 to 90 minutes and 34 GB, so two routing sessions do not fit on a 48 GB machine at once. Run r24 took 2 h 4 min from an empty build folder to its sign-off and own checks, 71 min of it in detailed routing. Stage times and peaks are in the run records.
+
+The clock tree misses the plan's spread target of 40 ps from the 1st to the 99th percentile at SS: run r24's final database reads 50.1 ps at SS and 40.0 ps at FF (scripts/clock_skew.tcl; release 1.0: 70.1 ps). The plan's clocking section gives what limits it. Sign-off's own clock checks (clock pin slew, port skew) pass.
 
 ## Using the repository
 
@@ -42,7 +44,7 @@ You need these installed tools: OpenROAD-flow-scripts with its asap7 platform in
 | `make signoff` | The whole flow to GDS, its sign-off (`signoff/dre.toml`) and the project's own checks on the final database |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump map and scan chain list), each read back by script; `make views-selftest` then shows that each read-back refuses a damaged view |
 
-The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record, and `scripts/timing_compare.py`, which sets two sign-off runs' worst setup and hold paths by mode and corner side by side) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run --record`: the `dre` rows by run r23 (`make signoff SIGNOFF_FLAGS=--record`, whose verdict was FAIL), and the `dre_eco` rows by run r18's sign-off of release 1.1. Sign-off's record check compares later runs with them. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
+The block is flat, so there is no timing across levels to check. `signoff run signoff/dre.toml` is the sign-off; the project's own scripts (`scripts/xcheck.sh`, `scripts/scan_shift.sh`, `scripts/vt_share.tcl`, `scripts/check_floorplan.tcl`, `scripts/clock_skew.tcl` for the clock arrival spread by branch, `scripts/timing_excerpt.py`, which writes a sign-off run's worst paths by mode, corner and group into a run record, and `scripts/timing_compare.py`, which sets two sign-off runs' worst setup and hold paths by mode and corner side by side) cover what it does not measure. The hand-off SDC of each mode is written with every value resolved, so it needs no other file or command. `runs/signoff.csv` is written by `signoff run --record`: the `dre` rows by run r24 (`make signoff SIGNOFF_FLAGS=--record`), and the `dre_eco` rows by run r18's sign-off of release 1.1. Sign-off's record check compares later runs with them. `scripts/ir_map.py` draws the IR maps of the run records from sign-off's per-instance voltages.
 
 ## Documents
 
