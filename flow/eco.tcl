@@ -345,13 +345,15 @@ proc clock_pin_slew {buffer} {
 # spread_limit of the mean. The first pass mends every path under 1 ps and
 # holds setup at 5 ps and the port registers at 38 ps. A last pass, after the
 # setup swaps below, takes only the misses left under 0 ps, holds setup at
-# 3 ps and the port registers at 43 ps, with the mean taken afresh: with the
+# 3 ps and the port registers at 43 ps, with the mean taken afresh. With the
 # SDC read after the parasitics, this session read run r23's register paths
-# within 0.1 ps of sign-off, its hit port paths within 1 ps, and its port
-# spread equal to sign-off's 37.5 ps. On run r24's first eco database,
-# u_context.read_mask[16] into u_context.read_base[192] SI was left at
-# -0.4 ps: every swap that the first pass tried put a setup path under 5 ps,
-# a hold path under 1 ps or a port register over 38 ps from the old mean.
+# within 0.1 ps of sign-off and its hit port paths within 1 ps. Its port
+# spread, the latest arrival at the worst corner against the mean of those,
+# reads above sign-off's: 40.1 ps where sign-off read 37.5 ps on run r23,
+# and 42.2 ps where sign-off read 38.8 ps on run r24, against sign-off's
+# 45.45 ps. On run r24's first eco database, u_context.read_mask[16] into
+# u_context.read_base[192] SI was left at -0.4 ps, because every swap that
+# the first pass tried broke one of its rules.
 proc hold_clock_swaps {miss_limit tight_limit spread_limit fresh} {
   global clock_swaps
   set state [hold_state $tight_limit]
@@ -428,8 +430,9 @@ puts [format "eco: %d clock buffers swapped for hold, setup %.1f ps, hold %.1f p
 # path takes only the register side: the capturing register of an input,
 # the launching one of an output, and the port register guard above holds.
 # On run r23's eco database, clkbuf_leaf_92_clk_regs one flavour slower took
-# hit_data[1] into u_config.hash_bucket[5] from -0.2 to +9.0 ps and moved
-# those registers, 38 ps ahead of the mean, towards it.
+# hit_data[1] into u_config.hash_bucket[5] from -0.2 to +9.0 ps. It clocks
+# registers of u_hash and u_config, whose port registers arrived up to
+# 37.5 ps before the mean at SS in run r23's sign-off.
 set setup_clock_target $setup_target
 proc setup_state {} {
   set short [llength [find_timing_paths -path_delay min -slack_max 1 -group_path_count 10000 \
