@@ -3,7 +3,7 @@ Straubing-DRE integration notes
 
 Straubing-DRE is the rule dependency resolver of one match-engine cluster, and the processor places four copies of it. Each copy is a flat asap7 block with its own core clock domain, its own test access port and its own power bumps. It takes hits from the match engines adjacent on its west edge and sends events to the flow-action block farther east. The ports and their behaviour are specified in *Straubing-DRE interface*, and the structure, floorplan and grid in *Straubing-DRE plan*. These notes give what you need to place, connect, time and test the block.
 
-These notes describe release 1.2 of the block, commit e7501af, signed off at the level ``dre`` by run r24 (SIGNOFF PASS, 28 checks, and the release checks passed too; see *Straubing-DRE runs*, run r24). Release 1.2 is laid out anew. Its outline, pins, pin order and bumps are those of release 1.0, because the floorplan fixes them in numbers, and its timing models, netlist and parasitics are its own. The views and figures below are run r24's. Release 1.0 (commit 107c278, run r15) stays buildable at its commit, with the faults that the open items below name. Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
+These notes describe release 1.2 of the block, commit c938e5b, signed off at the level ``dre`` by run r24 (SIGNOFF PASS, 28 checks, and the release checks passed too; see *Straubing-DRE runs*, run r24). Release 1.2 is laid out anew. Its outline, pins, pin order and bumps are those of release 1.0, because the floorplan fixes them in numbers, and its timing models, netlist and parasitics are its own. The views and figures below are run r24's. Release 1.0 (commit 107c278, run r15) stays buildable at its commit, with the faults that the open items below name. Figures that rest on the SRAM's typical-only Liberty are estimates, and so is every power and drop figure.
 
 Views
 -----

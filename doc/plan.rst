@@ -710,7 +710,7 @@ Slew misses that appear with the routed wires need new cells, so slew is repaire
 
 Setup paths that stay under 5 ps after the threshold swaps, with every data cell at SLVT or held for hold, are then given time by the clock in the same way. The capturing branch's buffers go one flavour slower and the launching branch's one flavour faster, one buffer at a time; a port path has only its register's branch. A swap stays only if the endpoint gains, setup and its total negative slack get no worse, the worst hold slack stays at its value or at 1 ps if that is lower, no further hold path falls under 1 ps, and the clock pin slew and port register rules above hold. The port budgets count from the register clock pin nearest the mean arrival, which the SDC picks when it is read, so the stage reads its constraints after the route's parasitics, and reads the parasitics again for the port loads. Read before them, the pin was chosen on placement estimates: on run r23's eco database it arrived 45 ps after the extracted mean at SS, and the session read ``hit_data[1]`` into ``u_config.hash_bucket[5]`` at -20.0 ps where sign-off read -1.2 ps. Read after them, the session read -0.2 ps there. On run r24, six buffers of the ungated tree went one flavour slower (``clkbuf_leaf_92_clk_regs`` with ``clkbuf_3_4_0_clk_regs`` and ``clkbuf_2_2_0_clk_regs`` above it, ``clkbuf_leaf_84_clk_regs``, ``clkbuf_leaf_108_clk_regs`` and ``clkbuf_4_2__f_clk_regs``). Their registers are mostly in ``u_hash`` and ``u_config``, whose port registers arrived up to 37.5 ps before the mean at SS in run r23, and sign-off's worst hit port path at SS went from -1.2 ps in run r23 to +13.2 ps (``hit_data[1]`` into ``u_config.hash_positions[14]``).
 
-A last hold pass follows the setup swaps. It takes only the hold paths left under 0 ps, lets no setup path fall under 3 ps, and holds the port registers within 43 ps of a mean taken afresh after each swap, since its swaps can move most registers at once. On run r24 the first pass left ``u_context.read_mask[16]`` into ``u_context.read_base[192]`` SI, a scan path between the ungated tree and the context read branch, at -0.4 ps: every swap it tried put a setup path under 5 ps, a hold path under 1 ps or a port register over 38 ps from the first mean. The last pass took ``clkbuf_regs_0_clk``, the root of the ungated tree, to RVT: that path to +1.6 ps, the worst hold at FF to +1.1 ps, the worst setup at SS to +4.8 ps (``u_context.issue_slot[5]`` into ``u_context.read_base[194]``), and sign-off's port skew at SS to 38.8 ps against 45.45 ps.
+A last hold pass follows the setup swaps. It takes only the hold paths left under 0 ps, lets no setup path fall under 3 ps, and holds the port registers within 43 ps of a mean taken afresh after each swap, since its swaps can move most registers at once. On run r24 the first pass left ``u_context.read_mask[16]`` into ``u_context.read_base[192]`` SI, a scan path between the ungated tree and the context read branch, at -0.4 ps: each of the six swaps on that path's branches that a probe session tried put a setup path under 5 ps or a second hold path under 1 ps. The last pass took ``clkbuf_regs_0_clk``, the root of the ungated tree, to RVT: that path to +1.6 ps, the worst hold at FF to +1.1 ps, the worst setup at SS to +4.8 ps (``u_context.issue_slot[5]`` into ``u_context.read_base[194]``), and sign-off's port skew at SS to 38.8 ps against 45.45 ps.
 
 A hold stage that adds cells can be run after it (``make hold``), but it is not part of the flow yet. It repairs the remaining slew with a 5% margin and hold at SS, TT and FF with a 5 ps margin, on the eco stage's extraction, with the new nets estimated from placement. The new cells are legalized around the locked ones, and the changed nets lose their wires. The detailed router then routes those nets, with the guides of every kept net taken off. On run r11 the repair took hold at FF from -19.7 to +5.0 ps and the slew misses from 7 to 0 with 385 new cells on 721 nets, but the router twice ripped up a kept net whose pin it then found without an access point (DRT-1231), and after the second start it stayed at about 930 violations from its third iteration on. The stage is left out until its route converges, so the final database is the eco stage's.
 

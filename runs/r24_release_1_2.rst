@@ -3,6 +3,8 @@ Run r24: release 1.2 from an empty build folder
 
 Run r24 built release 1.2 in a fresh clone with ``build`` linked to an empty folder and an empty HOME, at 8 threads and 11 for detailed routing. It ran ``make route`` at commit 8029c92, and then, in the same clone and build folder, ``make signoff SIGNOFF_FLAGS=--record`` at commit e7501af. The two commits have the same inputs for every stage up to detailed routing (e7501af changes only flow/eco.tcl and the README), so the content stamps kept those stages and the second make started at the eco stage. The run took 2 h 4 min, from 20:17:57 to 21:47:58 for the first make and from 21:48:39 to 22:21:49 for the second, and ended with **SIGNOFF PASS dre: 28 passed** and the project's own checks passing.
 
+Commit c938e5b then corrected two comments of flow/eco.tcl, and ``make signoff SIGNOFF_FLAGS=--record`` ran again in the same folder, from 22:59:35. The eco stage ran again (605 s) and wrote a byte-identical database, so the finish stage's stamp held. Sign-off gave **SIGNOFF PASS dre: 28 passed** with the same figures (only the RTL simulation time differs), the own checks passed, and runs/signoff.csv was written unchanged. Release 1.2 is commit c938e5b. The release bars and views below are of that second make.
+
 Its route database is byte-identical to run r23's, which was routed in another build folder from run r21's placement and tree. Its eco, final database and netlist are byte-identical to those of the same eco stage run on run r23's route in that other folder.
 
 Stages
@@ -51,7 +53,7 @@ Stages
 Eco stage
 ---------
 
-The eco stage now reads its constraints after the route's parasitics, takes port paths into its setup clock swaps on the register's branch, and ends with a last hold pass (commit e7501af; *Straubing-DRE plan*, Repair after routing). Its log::
+The eco stage now reads its constraints after the route's parasitics, takes port paths into its setup clock swaps on the register's branch, and ends with a last hold pass (commits e7501af and c938e5b; *Straubing-DRE plan*, Repair after routing). Its log::
 
    eco: round 1, 353 failing endpoints, 1936 cells swapped to SLVT, 99 kept for hold, setup -7.5 ps
    eco: round 2, 8 failing endpoints, 7 cells swapped to SLVT, 0 kept for hold, setup -4.8 ps
@@ -68,7 +70,7 @@ The session's worst setup, -4.8 ps, is ``test_mode`` into ``evt_valid``. The ses
 
 Before the change, the eco session read the hit port path ``hit_data[1]`` into ``u_config.hash_bucket[5]`` on run r23's eco database at -20.0 ps, and sign-off read -1.2 ps. The SDC's reference register for the port budgets was picked on placement estimates and arrived 45 ps after the extracted mean at SS. Read after the parasitics, the same session read -0.2 ps, and register paths such as ``u_context.read_base[130]`` D within 0.03 ps of sign-off (5.68 ps in both). Two trials on run r23's route led to the final form:
 
-* The reading order and port paths alone (first eco of this run, in the other build folder): the setup swaps above, and hold stayed at -0.42 ps on ``u_context.read_mask[16]`` into ``u_context.read_base[192]`` SI. In a probe session, each swap on that path's branches put a setup path under 5 ps, a hold path under 1 ps or a port register over 38 ps from the first mean. ``clkbuf_regs_0_clk`` to RVT, for one, gave that path +1.6 ps and the worst hold +1.07 ps, with one setup path at 4.83 ps and the port spread at 42.2 ps from a fresh mean (43.9 ps from the stale one).
+* The reading order and port paths alone (a first eco stage in run r23's build folder): the setup swaps above, and hold stayed at -0.42 ps on ``u_context.read_mask[16]`` into ``u_context.read_base[192]`` SI. In a probe session, each of six swaps on that path's branches (``clkbuf_0_u_context.read_clk`` one flavour faster; ``clkbuf_2_0_0_clk_regs``, ``clkbuf_0_clk_regs``, ``clkbuf_regs_0_clk``, ``delaybuf_9_clk`` and ``delaybuf_8_clk`` one slower) put a setup path under 5 ps or a second hold path under 1 ps. ``clkbuf_regs_0_clk`` to RVT, for one, gave that path +1.6 ps and the worst hold +1.07 ps, with one setup path at 4.83 ps and the port spread at 42.2 ps from a fresh mean (43.9 ps from the stale one).
 * A last pass at 3 ps of setup with the stale mean and the 38 ps guard: no swap stayed. Taking the mean afresh and allowing 43 ps gave the log above.
 
 Sign-off
@@ -158,12 +160,12 @@ Worst slack by mode and corner against run r23 (scripts/timing_compare.py):
 Release bars and views
 ----------------------
 
-``signoff run signoff/dre.toml --release -j 8`` on run r24's database, in the same clone::
+``signoff run signoff/dre.toml --release -j 8`` on run r24's database, in the same clone, after each of the two sign-offs, with the same result::
 
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS dre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``make views RUN_NAME=r24 FLOW_THREADS=2 -o build/dre/6_final.gds`` built every view and read each back, and ``make views-selftest`` refused each damaged view (about 3 minutes for both). The integration notes give these views' sizes, arcs, insertion delays and reference pins.
+``make views RUN_NAME=r24 FLOW_THREADS=2 -o build/dre/6_final.gds`` built every view and read each back, and ``make views-selftest`` refused each damaged view (about 3 minutes for both). Both ran after each of the two sign-offs and gave the same files (LEF, Liberty, SDC, bump map, scan chains and netlist compared byte for byte). The integration notes give these views' sizes, arcs, insertion delays and reference pins.
 
 Own checks
 ----------

@@ -217,7 +217,7 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0 by the router after seven iterations (27,458 after the first)
      - 61,743 cells
    * - r24
-     - release 1.2 from an empty build folder: ``make route`` at 8029c92, then ``make signoff SIGNOFF_FLAGS=--record`` at e7501af, whose eco stage reads the SDC after the parasitics, takes port paths into its setup clock swaps and ends with a last hold pass; SIGNOFF PASS, 28 passed, own checks and ``--release`` passing (see the record)
+     - release 1.2 from an empty build folder: ``make route`` at 8029c92, then ``make signoff SIGNOFF_FLAGS=--record`` at e7501af and again at c938e5b (comments only), whose eco stage reads the SDC after the parasitics, takes port paths into its setup clock swaps and ends with a last hold pass; SIGNOFF PASS, 28 passed, own checks and ``--release`` passing (see the record)
      - +4.8 at sign-off (func/SS, ``u_context.issue_slot[5]`` into ``u_context.read_base[194]``; hit port +13.2)
      - 0 at sign-off
      - +1.1 at sign-off (FF)
