@@ -661,6 +661,39 @@ module dre_tb;
     wait_quiet();
   endtask
 
+  // Slot merged last before a core reset or a memory BIST run
+  // Neither resets the MERGE register's slot and context, so the first hit after
+  // them goes to that slot. Flow starts leave the slot with a nonzero flow tag, which
+  // every fired event word carries, and the hits after must find the slot's context
+  // zero, tag included. Only configuration and reserved words are sent between the
+  // last hit before and the first hit after.
+  task automatic last_merge_cleared(string label, bit bist);
+    int slots [$];
+    longint checked_before;
+    slots.push_back(stim.draw(0, SLOTS - 1));
+    note($sformatf("%s: slot %0d merged last before it, read first after it", label, slots[0]));
+    setup_probe();
+    for (int i = 0; i < 3; i++) stim.send(stim.probe_hit(slots[0], 100));
+    while (stim.plan.flow_context[slots[0]][255:246] == '0) stim.send(stim.probe_hit(slots[0], 100));
+    probe_slots(slots, 2);
+    if (bist) begin
+      bist_run_passing(label);
+      for (int t = 0; t < stim.tag_field.size(); t++) stim.write_probe_records(t);
+    end else begin
+      pulse_reset(RESET_CORE, 0.0);
+      wait_ready();
+      setup_probe();
+    end
+    wait_quiet();
+    checked_before = sb.words_checked;
+    probe_slots(slots, 3);
+    // Each probe hit fires its tag's first record, so each gives at least one word
+    if (sb.words_checked - checked_before < 3) begin
+      fail($sformatf("%s: %0d event words checked for three hits on slot %0d", label,
+                     sb.words_checked - checked_before, slots[0]));
+    end
+  endtask
+
   //--------------------------------------------------------------------------------------------
   // Peak workload
   task automatic test_workload();
@@ -1869,6 +1902,7 @@ module dre_tb;
       probe_slots(old_slots, 1);
     end
 
+    last_merge_cleared("core reset", 1'b0);
     reset_phase();
   endtask
 
@@ -2363,6 +2397,8 @@ module dre_tb;
       check_status(STATUS_PASS, $sformatf("rst_n %0d cycles after Update-IR", offsets[i]));
       bist_expected = 1'b0;
     end
+
+    last_merge_cleared("memory BIST run", 1'b1);
 
     note("traffic after the runs");
     stim.slot_pool.delete();
