@@ -135,6 +135,8 @@ The context of a hit is read at ISSUE (edge 1) and merged at MERGE (edge 3), so 
 3. the write-back buffer entry found at READ;
 4. the SRAM data captured at READ.
 
+The MERGE register's slot and context are not reset. A core reset clears the flag that lets MERGE take the register as a source, the flag is held clear while the SRAMs are cleared (in the sweep after a core reset and in a memory BIST run), and the next merge sets it again. The first hit after a reset or a run therefore reads its context from the cleared SRAM, even on the slot merged last before (``+test=reset`` and ``+test=mbist``).
+
 Only the first source is a one-cycle loop. It holds one 10-bit slot compare, the 256-bit select and the bit merge. Everything else that MERGE needs (the set-bit masks of the hit's three positions, the stamp value, the incremented flow tag) is prepared in earlier stages to keep that loop short. A flow-start hit clears the segments, seen bits and stamps, increments the flow tag, and then applies itself.
 
 Write-back buffer

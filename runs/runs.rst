@@ -224,3 +224,11 @@ Each run that decided something has a record beside this table. Slack is in ps a
      - 0
      - 0 by the router after seven iterations (27,458 after the first), 71 min, 33.4 GB
      - 61,743 cells
+   * - r25
+     - the bench case for the slot merged last before a core reset or a memory BIST run, on a copy with ``merge_live`` faulted: 3 of 14 bench runs fail (reset and both mbist runs); all pass on commit b5e8c67
+     -
+     -
+     -
+     -
+     -
+     -
