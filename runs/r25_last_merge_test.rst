@@ -43,4 +43,4 @@ The guard on the number of event words was seen to fail once: with the records n
 What the test does not show
 ---------------------------
 
-Each run tries one slot, drawn from its seed, and one kind of clear. The case runs on the RTL here; sign-off's gatesim of the new case on the synthesized and final netlists is run r26.
+Each run tries one slot, drawn from its seed, and one kind of clear. This record runs the case on the RTL. Sign-off's gatesim in run r26 ran it on the synthesized and the final netlist, from three random starts and from all ones, and it passed.

@@ -232,3 +232,11 @@ Each run that decided something has a record beside this table. Slack is in ps a
      -
      -
      -
+   * - r26
+     - ``make signoff`` at commit b5e8c67 (release 1.2 with run r25's bench case) from an empty build folder: SIGNOFF PASS dre, 29 passed; gatesim of the new case passes on both netlists from four starts each
+     - +4.8 at sign-off (func/SS, ``u_context.issue_slot[5]`` into ``u_context.read_base[194]``)
+     - 0 at sign-off
+     - +1.1 at sign-off (FF)
+     - 0
+     - 0 by the router after seven iterations (27,458 after the first), 101 min, 32.7 GB
+     - 61,743 cells

@@ -4,7 +4,7 @@ Straubing-DRE is the rule dependency resolver of an application-identification p
 
 ![Routed layout of release 1.2 before fill: the macro row along the north edge, the logic band below it, the stream pins on the west and east edges and the test pins on the south edge (run r24)](runs/img/r24_eco.png)
 
-**Release 1.2 is commit c938e5b, signed off at the level `dre`.** Run r24 built it in a fresh clone with an empty build folder and an empty HOME: `make route`, then `make signoff SIGNOFF_FLAGS=--record`, which gave **SIGNOFF PASS dre: 28 passed**, and the project's own checks passed on its final database. `signoff run signoff/dre.toml --release` on that database gave SIGNOFF PASS dre, 29 passed, and `make views` built and read back every view. The first make ran at commit 8029c92, whose inputs to every stage up to detailed routing are those of c938e5b, so the content stamps kept those stages and `make signoff` started at the eco stage. It ran at e7501af and again at c938e5b, which changes only comments of `flow/eco.tcl`: the eco stage wrote a byte-identical database, and sign-off gave the same verdict and figures. Release 1.2 carries two changes against release 1.0. A hit that cuts a configuration packet short is decoded at once, so every event word of every hit transfers by edge 10 without contention (`+test=config`). The crossing between the TAP and the memory BIST engine is mended: MBIST_STATUS reads a run's own result however `tck` ran during the run, and a TAP reset after MBIST_RUN has taken effect no longer cancels the run (design review DR22 and DR23, run r20). `signoff/pending` is empty. Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
+**Release 1.2 is commit c938e5b, signed off at the level `dre`.** Run r24 built it in a fresh clone with an empty build folder and an empty HOME: `make route`, then `make signoff SIGNOFF_FLAGS=--record`, which gave **SIGNOFF PASS dre: 28 passed**, and the project's own checks passed on its final database. `signoff run signoff/dre.toml --release` on that database gave SIGNOFF PASS dre, 29 passed, and `make views` built and read back every view. The first make ran at commit 8029c92, whose inputs to every stage up to detailed routing are those of c938e5b, so the content stamps kept those stages and `make signoff` started at the eco stage. It ran at e7501af and again at c938e5b, which changes only comments of `flow/eco.tcl`: the eco stage wrote a byte-identical database, and sign-off gave the same verdict and figures. Release 1.2 carries two changes against release 1.0. A hit that cuts a configuration packet short is decoded at once, so every event word of every hit transfers by edge 10 without contention (`+test=config`). The crossing between the TAP and the memory BIST engine is mended: MBIST_STATUS reads a run's own result however `tck` ran during the run, and a TAP reset after MBIST_RUN has taken effect no longer cancels the run (design review DR22 and DR23, run r20). Commit b5e8c67 adds one bench case to `+test=reset` and `+test=mbist`: the first hits after a core reset or a memory BIST run go to the slot merged last before it, and must find its context zero (run r25 shows the case failing on a copy with the MERGE register's live flag faulted). Run r26 ran `make signoff` at that commit from an empty build folder: SIGNOFF PASS dre, 29 passed, with run r24's figures, and gate-level simulation of the new case passed on both netlists. `signoff/pending` is empty. Figures that rest on the typical-only SRAM model, and every power and drop figure here, are estimates.
 
 **Release 1.0 is commit 107c278** (run r15, SIGNOFF PASS dre, 28 passed) and stays buildable at that commit as signed off. It has three open items: a hit that cuts a packet short and gives four event words transfers its last word at edge 11, one cycle over the bound (`latency_cut_packet`), MBIST_STATUS keeps a stale result when `tck` is stopped during a run (DR22), and a TAP reset less than one `clk` cycle after MBIST_RUN takes effect cancels the run while the status still reads the run before as passed (DR23).
 
